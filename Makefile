@@ -115,7 +115,7 @@ lane-early: lane-place
 	$(SIGNOFF) signoff/ctu_lane.toml --early $(LANE)/3_place.odb --out build/signoff/ctu_lane.early
 
 LANE_ROUTE_FLOW := $(FLOW_LIB) flow/ctu_lane/setup.tcl flow/ctu_lane/route.tcl
-LANE_ECO_FLOW   := $(FLOW_LIB) flow/ctu_lane/setup.tcl flow/ctu_lane/eco.tcl
+LANE_ECO_FLOW   := $(FLOW_LIB) flow/ctu_lane/setup.tcl flow/eco.tcl
 LANE_LAYOUT     := flow/ctu_lane/layout.py
 
 .PHONY: lane-grt lane-route lane-final lane-signoff
@@ -135,13 +135,13 @@ $(LANE)/5_2_route.stamp: $(LANE)/5_1_grt.stamp FORCE
 # Timing ECO on the routed lane, functional mode first
 $(LANE)/6_1_eco.stamp: $(LANE)/5_2_route.stamp FORCE
 	$(call stage,$(LANE)/5_2_route.odb $(LANE_ECO_FLOW) $(LANE_SDC),,\
-	  ECO_MODE=func $(OPENROAD) flow/ctu_lane/eco.tcl 2>&1 | tee $(LANE)/logs/6_1_eco.log > /dev/null)
+	  ECO_LEVEL=ctu_lane ECO_MODE=func $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LANE)/logs/6_1_eco.log > /dev/null)
 
 $(LANE)/6_final.stamp: $(LANE)/6_1_eco.stamp FORCE
 	$(call stage,$(LANE)/6_1_eco.odb $(LANE_ECO_FLOW) $(LANE_SDC),,\
-	  ECO_MODE=shift $(OPENROAD) flow/ctu_lane/eco.tcl 2>&1 | tee $(LANE)/logs/6_final.log > /dev/null; \
+	  ECO_LEVEL=ctu_lane ECO_MODE=shift $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LANE)/logs/6_final.log > /dev/null; \
 	  for mode in func shift; do \
-	    ECO_MODE=report REPORT_MODE=$$mode $(OPENROAD) flow/ctu_lane/eco.tcl 2>&1 | tee $(LANE)/logs/6_report_$$mode.log > /dev/null; \
+	    ECO_LEVEL=ctu_lane ECO_MODE=report REPORT_MODE=$$mode $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LANE)/logs/6_report_$$mode.log > /dev/null; \
 	  done)
 
 # GDS streamed by KLayout with the kit's layer map and cells kept as
@@ -169,7 +169,8 @@ lane-signoff: lane-final
 
 TOP      := build/ctu_top
 TOP_RTL   = $(call rtl_files,ctu_top)
-TOP_FLOW := flow/synth.tcl $(FLOW_LIB) $(wildcard flow/ctu_top/*.tcl)
+TOP_BASE := flow/synth.tcl $(FLOW_LIB) flow/ctu_top/setup.tcl
+TOP_FLOW := $(TOP_BASE) flow/ctu_top/floorplan.tcl flow/ctu_top/place.tcl
 TOP_SDC  := constraints/ctu_top.func.sdc constraints/ctu_top.shift.sdc
 
 .PHONY: top-synth top-floorplan top-gpl top-place top-early
@@ -198,29 +199,69 @@ $(TOP)/3_place.stamp: $(TOP)/3_1_global.stamp FORCE
 top-early: top-place
 	$(SIGNOFF) signoff/ctu_top.toml --early $(TOP)/3_place.odb --out build/signoff/ctu_top.early
 
-TOP_VIEWS := $(LANE)/views/ctu_lane_SS.lib $(LANE)/views/ctu_lane_FF.lib
+TOP_VIEWS       := $(LANE)/views/ctu_lane_SS.lib $(LANE)/views/ctu_lane_FF.lib
+TOP_CLOCK_FLOW  := $(TOP_BASE) flow/ctu_top/clock.tcl
+TOP_ROUTE_FLOW  := $(TOP_BASE) flow/ctu_top/route.tcl
+TOP_ECO_FLOW    := $(TOP_BASE) flow/eco.tcl
 
-.PHONY: top-cts top-grt
+.PHONY: top-cts top-grt top-route top-final
 
 top-cts: $(TOP)/4_cts.stamp
 top-grt: $(TOP)/5_1_grt.stamp
+top-route: $(TOP)/5_2_route.stamp
+top-final: $(TOP)/6_final.gds.stamp
 
 $(TOP)/4_1_tree.stamp: $(TOP)/3_place.stamp FORCE
-	$(call stage,$(TOP)/3_place.odb $(TOP_VIEWS) $(TOP_FLOW) $(TOP_SDC),,\
+	$(call stage,$(TOP)/3_place.odb $(TOP_VIEWS) $(TOP_CLOCK_FLOW) $(TOP_SDC),,\
 	  CLOCK_STEP=tree $(OPENROAD) flow/ctu_top/clock.tcl 2>&1 | tee $(TOP)/logs/4_1_tree.log > /dev/null)
 
 $(TOP)/4_2_func.stamp: $(TOP)/4_1_tree.stamp FORCE
-	$(call stage,$(TOP)/4_1_tree.odb $(TOP_VIEWS) $(TOP_FLOW) $(TOP_SDC),,\
+	$(call stage,$(TOP)/4_1_tree.odb $(TOP_VIEWS) $(TOP_CLOCK_FLOW) $(TOP_SDC),,\
 	  CLOCK_STEP=func $(OPENROAD) flow/ctu_top/clock.tcl 2>&1 | tee $(TOP)/logs/4_2_func.log > /dev/null)
 
 $(TOP)/4_cts.stamp: $(TOP)/4_2_func.stamp FORCE
-	$(call stage,$(TOP)/4_2_func.odb $(TOP_VIEWS) $(TOP_FLOW) $(TOP_SDC),,\
+	$(call stage,$(TOP)/4_2_func.odb $(TOP_VIEWS) $(TOP_CLOCK_FLOW) $(TOP_SDC),,\
 	  CLOCK_STEP=shift $(OPENROAD) flow/ctu_top/clock.tcl 2>&1 | tee $(TOP)/logs/4_cts.log > /dev/null; \
 	  CLOCK_STEP=report $(OPENROAD) flow/ctu_top/clock.tcl 2>&1 | tee $(TOP)/logs/4_cts_report.log > /dev/null)
 
 $(TOP)/5_1_grt.stamp: $(TOP)/4_cts.stamp FORCE
-	$(call stage,$(TOP)/4_cts.odb $(TOP_VIEWS) $(TOP_FLOW) $(TOP_SDC),,\
-	  $(OPENROAD) flow/ctu_top/route.tcl 2>&1 | tee $(TOP)/logs/5_1_grt.log > /dev/null)
+	$(call stage,$(TOP)/4_cts.odb $(TOP_VIEWS) $(TOP_ROUTE_FLOW) $(TOP_SDC),,\
+	  ROUTE_STEP=global $(OPENROAD) flow/ctu_top/route.tcl 2>&1 | tee $(TOP)/logs/5_1_grt.log > /dev/null)
+
+$(TOP)/5_2_route.stamp: $(TOP)/5_1_grt.stamp FORCE
+	$(call stage,$(TOP)/5_1_grt.odb $(TOP_VIEWS) $(TOP_ROUTE_FLOW) $(TOP_SDC),,\
+	  ROUTE_STEP=detail $(OPENROAD) flow/ctu_top/route.tcl 2>&1 | tee $(TOP)/logs/5_2_route.log > /dev/null)
+
+# Timing ECO on the routed top, functional mode first
+$(TOP)/6_1_eco.stamp: $(TOP)/5_2_route.stamp FORCE
+	$(call stage,$(TOP)/5_2_route.odb $(TOP_VIEWS) $(TOP_ECO_FLOW) $(TOP_SDC),,\
+	  ECO_LEVEL=ctu_top ECO_MODE=func $(OPENROAD) flow/eco.tcl 2>&1 | tee $(TOP)/logs/6_1_eco.log > /dev/null)
+
+$(TOP)/6_final.stamp: $(TOP)/6_1_eco.stamp FORCE
+	$(call stage,$(TOP)/6_1_eco.odb $(TOP_VIEWS) $(TOP_ECO_FLOW) $(TOP_SDC),,\
+	  ECO_LEVEL=ctu_top ECO_MODE=shift $(OPENROAD) flow/eco.tcl 2>&1 | tee $(TOP)/logs/6_final.log > /dev/null; \
+	  for mode in func shift; do \
+	    ECO_LEVEL=ctu_top ECO_MODE=report REPORT_MODE=$$mode $(OPENROAD) flow/eco.tcl 2>&1 | tee $(TOP)/logs/6_report_$$mode.log > /dev/null; \
+	  done)
+
+# The lanes' GDS is merged in. The playout macros have an abstract only,
+# so their cells stay empty in the stream.
+TOP_GDS_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(CURDIR)/$(LANE)/views/ctu_lane.lef
+
+$(TOP)/6_final.gds.stamp: $(TOP)/6_final.stamp $(LANE)/6_final.gds.stamp FORCE
+	$(call stage,$(TOP)/6_final.odb $(LANE)/6_final.gds $(LANE)/views/ctu_lane.lef $(LANE_LAYOUT),,\
+	  echo "read_db $(TOP)/6_final.odb; write_def $(TOP)/6_final.def; write_verilog $(TOP)/6_final.v" \
+	    | $(OPENROAD) 2>&1 | tee $(TOP)/logs/6_gds.log > /dev/null; \
+	  python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	    --output $(TOP)/klayout.lyt --reference-dir $(TOP) --lef-files $(TOP_GDS_LEFS) \
+	    2>&1 | tee -a $(TOP)/logs/6_gds.log > /dev/null; \
+	  GDS_ALLOW_EMPTY='fakeram.*' $(TIMER) klayout -zz -rd design_name=ctu_top -rd in_def=$(TOP)/6_final.def -rd tech_file=$(TOP)/klayout.lyt -rd layer_map= \
+	    -rd in_files="$(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(LANE)/6_final.gds" -rd seal_file= \
+	    -rd out_file=$(TOP)/6_final.gds -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee -a $(TOP)/logs/6_gds.log > /dev/null; \
+	  GDS_FILE=$(TOP)/6_final.gds PICTURE=$(TOP)/6_final.png \
+	    klayout -zz -r $(LANE_LAYOUT) 2>&1 | tee -a $(TOP)/logs/6_gds.log > /dev/null)
 
 include flow/ctu_top/top.mk
 
@@ -273,10 +314,9 @@ ci:
 # Later stages
 # ----------------------------------------------------------------------------
 
-# The top's detailed routing and final reports, the sign-off of both
-# levels and the hand-off views are not written yet. Each target stops here so that no later step
+# The sign-off of both levels and the hand-off views are not written yet. Each target stops here so that no later step
 # passes unnoticed.
-LATER := top-route top-final signoff views
+LATER := signoff views
 
 .PHONY: $(LATER)
 $(LATER):

@@ -67,27 +67,25 @@ set_output_delay {*}$core_outside -max 444 $core_outputs
 set_output_delay {*}$core_outside -min 0   $core_outputs
 
 # ----------------------------------------------------------------------------
-# rx_clk: client PCS receive
+# rx_clk and tx_clk: client PCS
 # ----------------------------------------------------------------------------
 
+# The PCS budgets count from the clock at the lane's own rx_clk and tx_clk
+# pins, not from the mean arrival at the lane's registers. The top has no
+# register on these clocks, so it passes the PCS data and clock straight to
+# the lane's pins, and a lane model referred to its pins lets the top time
+# them without knowing the lane's tree. The lane's hold repair therefore
+# delays the PCS inputs behind its own receive and transmit trees.
 set rx_inputs  [get_ports {pcs_rx_valid pcs_rx_block*}]
-set rx_outside [at_mean_arrival rx_clk]
-
-set_input_delay {*}$rx_outside -max 1900 $rx_inputs
-set_input_delay {*}$rx_outside -min 0    $rx_inputs
-
-# ----------------------------------------------------------------------------
-# tx_clk: client PCS transmit
-# ----------------------------------------------------------------------------
-
 set tx_inputs  [get_ports pcs_tx_ready]
 set tx_outputs [get_ports {pcs_tx_valid pcs_tx_block*}]
-set tx_outside [at_mean_arrival tx_clk]
 
-set_input_delay  {*}$tx_outside -max 1900 $tx_inputs
-set_input_delay  {*}$tx_outside -min 0    $tx_inputs
-set_output_delay {*}$tx_outside -max 1900 $tx_outputs
-set_output_delay {*}$tx_outside -min 0    $tx_outputs
+set_input_delay  -clock rx_clk -max 1900 $rx_inputs
+set_input_delay  -clock rx_clk -min 0    $rx_inputs
+set_input_delay  -clock tx_clk -max 1900 $tx_inputs
+set_input_delay  -clock tx_clk -min 0    $tx_inputs
+set_output_delay -clock tx_clk -max 1900 $tx_outputs
+set_output_delay -clock tx_clk -min 0    $tx_outputs
 
 # ----------------------------------------------------------------------------
 # Scan chain ports

@@ -46,12 +46,15 @@ output_ns = [0.0, 0.7]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4
 
-# Client PCS, adjacent to the lane's outer edge
+# Client PCS, adjacent to the lane's outer edge. The budget counts from the
+# clock at the lane's rx_clk and tx_clk pins: the top passes PCS data and
+# clocks straight through, with no register of its own on those clocks.
 [[timing.port]]
 name      = "pcs_*"
 modes     = ["func"]
 input_ns  = [0.0, 1.9]
 output_ns = [0.0, 1.9]
+against   = "pin"
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4
 

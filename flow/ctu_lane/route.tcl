@@ -25,7 +25,9 @@ if {$step eq "global"} {
   # Global route
   # --------------------------------------------------------------------------
 
-  set_global_routing_layer_adjustment $signal_layers $route_adjustment
+  foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
   global_route -congestion_iterations 50 \
     -congestion_report_file $build_dir/reports/5_1_grt.congestion.rpt -verbose
   estimate_parasitics -global_routing

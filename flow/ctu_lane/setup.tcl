@@ -126,7 +126,12 @@ set hold_margin 6
 
 # Routing stays within signal_layers, so that M7 over the lane is left to
 # the top's straps and clock branches
-set route_adjustment 0.20
+# Per-layer global-route adjustments. At a flat 0.20 the detailed router
+# began with 13,610 markers, four fifths of them on M2 and M3 (end-of-line
+# keep-out, shorts and spacing) while M5 carried a twentieth of the wire,
+# and it needed over 95 minutes (run 8). Reserving more of M2 and M3 moves
+# the longer connections to M4-M6.
+set route_adjustments {M2 0.50 M3 0.35 M4 0.15 M5 0.10 M6 0.10}
 set fill_cells {
   FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
   DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L

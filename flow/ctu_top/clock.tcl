@@ -25,24 +25,6 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
-# Slow and fast corners, each with the lane's view of that corner
-proc read_corners {sdc} {
-  global macros lane_views lane_master
-  suppress_message STA 1212
-  suppress_message STA 1111
-  define_corners SS FF
-  foreach corner {SS FF} {
-    foreach file [kit_libs $corner] {
-      read_liberty -corner $corner $file
-    }
-    foreach macro $macros {
-      read_liberty -corner $corner [kit_macro_lib $macro]
-    }
-    read_liberty -corner $corner $lane_views/${lane_master}_$corner.lib
-  }
-  ctu_read_sdc $sdc
-}
-
 if {$step eq "tree"} {
   read_db $build_dir/3_place.odb
   ctu_read_libs $macros
@@ -544,15 +526,15 @@ set ::clock_tree_built 1
 switch $step {
   func {
     read_db $build_dir/4_1_tree.odb
-    read_corners $sdc_file
+    ctu_read_level_corners $sdc_file
   }
   shift {
     read_db $build_dir/4_2_func.odb
-    read_corners $shift_sdc
+    ctu_read_level_corners $shift_sdc
   }
   report {
     read_db $build_dir/4_cts.odb
-    read_corners $sdc_file
+    ctu_read_level_corners $sdc_file
   }
 }
 ctu_set_rc

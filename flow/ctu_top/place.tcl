@@ -142,6 +142,78 @@ if {$step eq "global"} {
 ctu_swap_scan_flops scan_en
 ctu_stitch_chains $scan_chains $kit_buffer
 
+# The top's own flops spread over the whole core, so a chain's run can end
+# at the east edge while its scan_out pin is on the west edge, and that last
+# hop is timed in func mode (run 9: -198 ps to scan_out[24]). The flop of
+# each chain nearest its pin is moved to the chain's end.
+proc end_chain_near_pin {scan_in scan_out} {
+  set block [ord::get_db_block]
+  regsub -all {[^A-Za-z0-9]} $scan_out _ label
+  set output [$block findInst output_$label]
+  set pin_box [[$block findBTerm $scan_out] getBBox]
+
+  # Chain order, from the input buffer's net to the output buffer
+  set net [[$block findBTerm $scan_in] getNet]
+  foreach iterm [$net getITerms] {
+    if {[string match input_* [[$iterm getInst] getName]]} {
+      set net [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  set flops {}
+  set feeds {}
+  while {$net ne [[$output findITerm A] getNet]} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq ""} {
+      utl::error FLW 90 "chain $scan_in breaks at net [$net getName]"
+    }
+    lappend flops $next
+    lappend feeds $net
+    set net [[$next findITerm QN] getNet]
+  }
+
+  set best ""
+  foreach flop $flops feed $feeds {
+    if {[string match *stage1* [$flop getName]]} {
+      continue
+    }
+    lassign [$flop getLocation] x y
+    set distance [expr {abs($x - [$pin_box xCenter]) + abs($y - [$pin_box yCenter])}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $flop
+      set best_feed $feed
+      set best_distance $distance
+    }
+  }
+  set last [lindex $flops end]
+  if {$best eq $last} {
+    return
+  }
+
+  set best_net [[$best findITerm QN] getNet]
+  set last_net [[$last findITerm QN] getNet]
+  foreach iterm [$best_net getITerms] {
+    if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
+      $iterm disconnect
+      $iterm connect $best_feed
+    }
+  }
+  [$best findITerm SI] disconnect
+  [$best findITerm SI] connect $last_net
+  [$output findITerm A] disconnect
+  [$output findITerm A] connect $best_net
+  $output setLocation {*}[$best getLocation]
+  utl::info FLW 91 "chain $scan_in ends on [$best getName], [expr {$best_distance / 1000}] um from $scan_out"
+}
+
+foreach chain $scan_chains {
+  end_chain_near_pin {*}[lrange $chain 0 1]
+}
+
 # ----------------------------------------------------------------------------
 # Scan enable tree
 # ----------------------------------------------------------------------------

@@ -1,65 +1,108 @@
 # ============================================================================
 # route.tcl
-# Top global routing and congestion report
+# Top global and detailed routing, antennas and fill
 # ============================================================================
 
 source flow/ctu_top/setup.tcl
 
+set step $::env(ROUTE_STEP)
 set ::clock_tree_built 1
-read_db $build_dir/4_cts.odb
-suppress_message STA 1212
-suppress_message STA 1111
-define_corners SS FF
-foreach corner {SS FF} {
-  foreach file [kit_libs $corner] {
-    read_liberty -corner $corner $file
-  }
-  read_liberty -corner $corner [kit_macro_lib $macro_name]
-  read_liberty -corner $corner $lane_views/${lane_master}_$corner.lib
+
+if {$step eq "global"} {
+  read_db $build_dir/4_cts.odb
+} else {
+  read_db $build_dir/5_1_grt.odb
 }
-ctu_read_sdc $sdc_file
+ctu_read_level_corners $sdc_file
 ctu_set_rc
 set_wire_rc -clock -layer $clock_wire
 set_dont_use $kit_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# ----------------------------------------------------------------------------
-# Global route
-# ----------------------------------------------------------------------------
+if {$step eq "global"} {
 
-set_global_routing_layer_adjustment $signal_layers $route_adjustment
+  # --------------------------------------------------------------------------
+  # Global route
+  # --------------------------------------------------------------------------
 
-# The top overflows at present, mostly where nets from the hold buffers at
-# the PCS ports cross the lanes. The router is held to a few rounds with
-# congestion allowed, which lets it finish and write its report.
-utl::teeStringBegin
-global_route -congestion_iterations $route_iterations -allow_congestion -verbose \
-  -congestion_report_file $build_dir/reports/5_1_grt.congestion.rpt
-set log [utl::teeStringEnd]
+  foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
 
-# The router's usage table, layer by layer, as the overflow report
-set channel [open $build_dir/reports/5_1_grt.overflow.rpt w]
-set table 0
-foreach line [split $log "\n"] {
-  if {[string match "*Layer*Resource*Demand*Usage*" $line]} {
-    set table 1
+  # Congestion is allowed so that an overflowing run still writes its
+  # database and reports. The stage fails on overflow at its end.
+  utl::teeStringBegin
+  global_route -congestion_iterations 50 -allow_congestion -verbose \
+    -congestion_report_file $build_dir/reports/5_1_grt.congestion.rpt
+  set log [utl::teeStringEnd]
+
+  set overflow ""
+  foreach line [split $log "\n"] {
+    if {[regexp {^Total\s+\d+\s+\d+\s+\S+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> total]} {
+      set overflow $total
+    }
   }
-  if {$table && [string trim $line] ne ""} {
-    puts $channel $line
+  if {$overflow eq ""} {
+    utl::error FLW 80 "no usage table in the global router's log"
   }
-  if {$table && [string match "Total*" [string trim $line]]} {
-    set table 0
+  estimate_parasitics -global_routing
+  ctu_report_stage $build_dir 5_1_grt_before
+
+  # --------------------------------------------------------------------------
+  # Repair on routed wires
+  # --------------------------------------------------------------------------
+
+  set area_before [dict get [ctu_cell_stats] area]
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -skip_last_gasp
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $build_dir/reports/5_1_grt.incremental.rpt
+  global_connect
+  estimate_parasitics -global_routing
+
+  ctu_report_stage $build_dir 5_1_grt
+  ctu_report_hold_buffers $build_dir 5_1_grt $area_before
+  write_db $build_dir/5_1_grt.odb
+  ctu_report_clock_tree $build_dir 5_1_grt
+  if {$overflow > 0} {
+    utl::error FLW 81 "global route overflow $overflow: no detailed route"
   }
+  exit
 }
-close $channel
-if {![file size $build_dir/reports/5_1_grt.overflow.rpt]} {
-  utl::error FLW 80 "no usage table in the global router's log"
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+detailed_route \
+  -output_drc               $build_dir/reports/5_2_route.drc.rpt \
+  -drc_report_iter_step     5 \
+  -verbose 1
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+# The kit's technology LEF carries no antenna rules, so this pass is a check
+# that stays in place for a kit that does
+if {[repair_antennas]} {
+  detailed_route \
+    -output_drc           $build_dir/reports/5_2_route.drc.rpt \
+    -verbose 1
 }
+check_antennas -report_file $build_dir/reports/5_2_route.antenna.rpt
 
 # ----------------------------------------------------------------------------
-# Timing on routed wires
+# Fill
 # ----------------------------------------------------------------------------
 
-estimate_parasitics -global_routing
-ctu_report_stage $build_dir 5_1_grt
-write_db $build_dir/5_1_grt.odb
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+ctu_check_supplies 1
+
+write_db $build_dir/5_2_route.odb

@@ -155,10 +155,12 @@ set enable_buffer BUFx4f_ASAP7_75t_L
 # ----------------------------------------------------------------------------
 
 # LVT buffers, with clock wires estimated on M5, whose resistance is a third
-# of the kit's default clock wire estimate
+# of the kit's default clock wire estimate. The root mux and the trunk are
+# SLVT: the trunk alone took about 265 ps to the last lane column in LVT,
+# and the groups balanced to it reached 576 to 651 ps against 600 (run 9).
 set clock_wire    M5
-set trunk_buffer  BUFx16f_ASAP7_75t_L
-set root_mux_cell AO22x2_ASAP7_75t_L
+set trunk_buffer  BUFx16f_ASAP7_75t_SL
+set root_mux_cell AO22x2_ASAP7_75t_SL
 set cts_args [list \
   -root_buf                      BUFx12_ASAP7_75t_L \
   -buf_list                      {BUFx12_ASAP7_75t_L} \
@@ -189,8 +191,14 @@ set hold_margin 5
 # Routing
 # ----------------------------------------------------------------------------
 
-set route_adjustment 0.20
-set route_iterations 5
+# M2 and M3 are reserved more than the layers above, as in the lane, so
+# that the router's longer connections climb to M4-M7
+set route_adjustments {M2 0.50 M3 0.35 M4 0.15 M5 0.10 M6 0.10 M7 0.10}
+set fill_cells {
+  FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+  DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
+}
+set eco_hold_margin $hold_margin
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -203,3 +211,25 @@ set scan_chains {
   {scan_in[25] scan_out[25] clk_core}
 }
 set scan_stitched 1
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+
+# Slow and fast corners, each with the lane's view of that corner
+proc ctu_read_level_corners {sdc} {
+  global macros lane_views lane_master
+  suppress_message STA 1212
+  suppress_message STA 1111
+  define_corners SS FF
+  foreach corner {SS FF} {
+    foreach file [kit_libs $corner] {
+      read_liberty -corner $corner $file
+    }
+    foreach macro $macros {
+      read_liberty -corner $corner [kit_macro_lib $macro]
+    }
+    read_liberty -corner $corner $lane_views/${lane_master}_$corner.lib
+  }
+  ctu_read_sdc $sdc
+}

@@ -1,9 +1,20 @@
 # ============================================================================
 # eco.tcl
-# Timing ECO on the routed lane, one mode a session
+# Timing ECO on a routed level, one mode a session
 # ============================================================================
 
-source flow/ctu_lane/setup.tcl
+source flow/$::env(ECO_LEVEL)/setup.tcl
+
+# The top reads its lanes' views with the kit's libraries
+proc read_mode {mode} {
+  global sdc_file shift_sdc macros
+  set sdc [dict get [list func $sdc_file shift $shift_sdc] $mode]
+  if {[llength [info procs ctu_read_level_corners]]} {
+    ctu_read_level_corners $sdc
+  } else {
+    ctu_read_corners $sdc $macros
+  }
+}
 
 set mode $::env(ECO_MODE)
 set ::clock_tree_built 1
@@ -14,7 +25,7 @@ read_db $build_dir/[dict get $sources $mode].odb
 
 if {$mode eq "report"} {
   set report_mode $::env(REPORT_MODE)
-  ctu_read_corners [dict get {func constraints/ctu_lane.func.sdc shift constraints/ctu_lane.shift.sdc} $report_mode] $macros
+  read_mode $report_mode
   ctu_set_rc
   ctu_extract
   ctu_report_stage $build_dir 6_final_$report_mode
@@ -25,7 +36,7 @@ if {$mode eq "report"} {
   exit
 }
 
-ctu_read_corners [dict get {func constraints/ctu_lane.func.sdc shift constraints/ctu_lane.shift.sdc} $mode] $macros
+read_mode $mode
 ctu_set_rc
 set_dont_use $kit_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
