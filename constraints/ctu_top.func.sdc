@@ -54,7 +54,11 @@ set clock_inputs [get_ports {clk_core scan_clk rx_clk* tx_clk*}]
 set fabric_outputs [get_ports {fab_tx_valid fab_tx_first fab_tx_data* fab_rx_credit fab_rx_credit_vc* fab_link_up}]
 
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $clock_inputs
+# Hand-off views are written without the clock driver, because
+# write_timing_model would add its delay to every arc of the model
+if {![info exists ::ctu_abstract_views] || !$::ctu_abstract_views} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $clock_inputs
+}
 set_load 4 [all_outputs]
 set_load 8 $fabric_outputs
 

@@ -101,7 +101,7 @@ if {$step eq "tree"} {
   proc add_buffer {master name input x y} {
     set block [ord::get_db_block]
     set inst [odb::dbInst_create $block $master $name]
-    set net  [odb::dbNet_create $block $name]
+    set net  [odb::dbNet_create $block ${name}_out]
     [$inst findITerm A] connect $input
     [$inst findITerm Y] connect $net
     $inst setLocation $x $y
@@ -219,7 +219,7 @@ if {$step eq "tree"} {
     for {set index 0} {$index < $count} {incr index} {
       set name clock_pad_[incr ::pad_count]
       set inst [odb::dbInst_create $block $master $name]
-      set net  [odb::dbNet_create $block $name]
+      set net  [odb::dbNet_create $block ${name}_out]
       [$inst findITerm A] connect [$iterm getNet]
       $iterm disconnect
       $iterm connect $net
@@ -389,7 +389,7 @@ if {$step eq "tree"} {
       utl::error FLW 72 "no tree net within reach of the macros of lane $lane"
     }
     set leaf [odb::dbInst_create $block $leaf_master clock_macros_$lane]
-    set leaf_net [odb::dbNet_create $block clock_macros_$lane]
+    set leaf_net [odb::dbNet_create $block clock_macros_${lane}_out]
     [$leaf findITerm Y] connect $leaf_net
     foreach pin $pins {
       $pin connect $leaf_net

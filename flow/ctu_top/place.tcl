@@ -239,7 +239,7 @@ proc split_loads {net columns rows buffer prefix} {
   dict for {tile loads} $tiles {
     set sum_x 0
     set sum_y 0
-    set tile_net [odb::dbNet_create $block ${prefix}_$tile]
+    set tile_net [odb::dbNet_create $block ${prefix}_${tile}_out]
     foreach load $loads {
       lassign $load x y iterm
       incr sum_x $x
