@@ -264,6 +264,7 @@ $(TOP)/6_final.gds.stamp: $(TOP)/6_final.stamp $(LANE)/6_final.gds.stamp FORCE
 	    klayout -zz -r $(LANE_LAYOUT) 2>&1 | tee -a $(TOP)/logs/6_gds.log > /dev/null)
 
 include flow/ctu_top/top.mk
+include flow/signoff.mk
 
 # ----------------------------------------------------------------------------
 # Lane views for the top
@@ -309,18 +310,5 @@ bench:
 .PHONY: ci
 ci:
 	THREADS=$(THREADS) bash .ci/steps
-
-# ----------------------------------------------------------------------------
-# Later stages
-# ----------------------------------------------------------------------------
-
-# The sign-off of both levels and the hand-off views are not written yet. Each target stops here so that no later step
-# passes unnoticed.
-LATER := signoff views
-
-.PHONY: $(LATER)
-$(LATER):
-	@echo "make $@: this stage is not implemented in the flow yet" >&2
-	@exit 1
 
 FORCE:

@@ -37,12 +37,22 @@ proc arrival_of {pin edge offset} {
   return [expr {$value - $offset}]
 }
 
-set arrivals {}
-foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-  lappend arrivals [list [arrival_of $pin rise $rise_time] [get_full_name $pin]]
+# all_registers also returns the macros' clock pins, which are left out here
+set macros [get_cells -hierarchical -quiet -filter "ref_name == fakeram_256x128"]
+set macro_names [lmap macro $macros { get_full_name $macro }]
+proc is_macro_pin {name} {
+  global macro_names
+  return [expr {[string range $name 0 [string last / $name]-1] in $macro_names}]
 }
-foreach pin [all_registers -fall_clock $clock -edge_triggered -clock_pins] {
-  lappend arrivals [list [arrival_of $pin fall $fall_time] [get_full_name $pin]]
+
+set arrivals {}
+foreach {edge offset} [list rise $rise_time fall $fall_time] {
+  foreach pin [all_registers -${edge}_clock $clock -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if {![is_macro_pin $name]} {
+      lappend arrivals [list [arrival_of $pin $edge $offset] $name]
+    }
+  }
 }
 if {![llength $arrivals]} {
   flat_fail "clk_core reaches no register"
@@ -74,7 +84,7 @@ set skew [expr {$latest - $earliest}]
 # Macro clock pins are placed ahead of their registers on purpose, so they
 # are shown and not counted in the skew
 set macro_arrivals {}
-foreach macro [get_cells -hierarchical -quiet -filter "ref_name == fakeram_256x128"] {
+foreach macro $macros {
   lappend macro_arrivals [arrival_of [get_pins [get_full_name $macro]/clk] rise $rise_time]
 }
 
