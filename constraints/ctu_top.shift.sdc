@@ -68,20 +68,15 @@ source /opt/signoff/sdc.tcl
 # ----------------------------------------------------------------------------
 
 # The tester side of every port, chains and functional ports alike, owns
-# 30% of the scan period. Inputs count from the mean arrival of scan_clk at
-# the top's registers. Outputs count from scan_clk at the pins, where the
-# tester strobes them: the PCS outputs leave the lanes, whose timing model
-# is written in func mode and launches them from the lanes' tx_clk pins, so
-# a budget against the registers' mean would ask for delay that the real
-# shift path, launched from the lanes' scan_clk trees, does not need.
+# 30% of the scan period
 set shift_inputs  [get_ports {scan_in* pcs_rx_valid* pcs_rx_block* pcs_tx_ready* fab_rx_valid fab_rx_first fab_rx_data* fab_tx_credit tod_load tod_value*}]
 set shift_outputs [all_outputs]
 set shift_outside [at_mean_arrival scan_clk]
 
 set_input_delay  {*}$shift_outside -max 3000 $shift_inputs
 set_input_delay  {*}$shift_outside -min 0    $shift_inputs
-set_output_delay -clock scan_clk   -max 3000 $shift_outputs
-set_output_delay -clock scan_clk   -min 0    $shift_outputs
+set_output_delay {*}$shift_outside -max 3000 $shift_outputs
+set_output_delay {*}$shift_outside -min 0    $shift_outputs
 
 # ----------------------------------------------------------------------------
 # Asynchronous resets

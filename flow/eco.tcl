@@ -39,6 +39,9 @@ if {$mode eq "report"} {
 read_mode $mode
 ctu_set_rc
 set_dont_use $kit_dont_use
+if {[info exists hold_delay_cells]} {
+  unset_dont_use $hold_delay_cells
+}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 ctu_extract
 

@@ -48,23 +48,12 @@ modes     = ["func"]
 input_ns  = [0.0, 0.3]
 output_ns = [0.0, 0.3]
 
-# Scan shift: the tester side of every data port owns 30% of the period.
-# Inputs count from the mean arrival of scan_clk at the top's registers.
+# Scan shift: the tester side of every data port owns 30% of the period
 [[timing.port]]
-name      = ["scan_in", "pcs_rx_*", "pcs_tx_ready*", "fab_rx_valid", "fab_rx_first", "fab_rx_data", "fab_tx_credit", "tod_*"]
+name      = ["scan_in", "scan_out", "pcs_*", "fab_*", "tod_*"]
 modes     = ["shift"]
 input_ns  = [0.0, 3.0]
 output_ns = [0.0, 3.0]
-
-# Scan shift outputs count from scan_clk at the pins, where the tester
-# strobes them. The PCS outputs leave the lanes, whose timing model is
-# written in func mode and launches them from the lanes' tx_clk pins.
-[[timing.port]]
-name      = ["scan_out", "pcs_tx_valid*", "pcs_tx_block*", "fab_tx_valid", "fab_tx_first", "fab_tx_data", "fab_rx_credit*", "fab_link_up"]
-modes     = ["shift"]
-input_ns  = [0.0, 3.0]
-output_ns = [0.0, 3.0]
-against   = "pin"
 
 # ----------------------------------------------------------------------------
 # Scan

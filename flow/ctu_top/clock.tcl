@@ -33,6 +33,7 @@ if {$step eq "tree"} {
   ctu_set_rc
   set_wire_rc -clock -layer $clock_wire
   set_dont_use $kit_dont_use
+  unset_dont_use $hold_delay_cells
 
   set db    [ord::get_db]
   set block [ord::get_db_block]
@@ -540,6 +541,7 @@ switch $step {
 ctu_set_rc
 set_wire_rc -clock -layer $clock_wire
 set_dont_use $kit_dont_use
+unset_dont_use $hold_delay_cells
 estimate_parasitics -placement
 
 if {$step eq "report"} {
