@@ -1461,6 +1461,8 @@ module ctu_top_tb;
     longint      write_low;
     longint      write_high;
     longint      in_ps;
+    longint      release_ps;
+    logic        release_exact;
   } tx_entry_t;
 
   tx_entry_t   tx_expect [LANES][$];
@@ -1489,6 +1491,13 @@ module ctu_top_tb;
   int          tx_fillers     [LANES];
   int          tx_ready_mode  [LANES];
   bit          tx_output_judged = 1'b0;
+
+  // Delay from the release cycle to block 0 on pcs_tx, for cells that reach
+  // an idle output
+  bit          latency_sweep = 1'b0;
+  longint      sweep_low   [LANES];
+  longint      sweep_high  [LANES];
+  int          sweep_cells [LANES];
 
   function automatic void tx_epoch(int lane);
     tx_expect[lane].delete();
@@ -1522,7 +1531,10 @@ module ctu_top_tb;
     bit         may_not_fit;
     longint     edge_ps;
     tx_entry_t  entry;
+    logic [39:0] low;
+    logic [39:0] high;
     edge_ps = now_ps() + longint'(CORE_PERIOD * 500.0);
+    ofs_range(lane, low, high);
     after_reset = tx_in_reset[lane] || (now_ps() < tx_rise_ps[lane] + TX_RISE) || (now_ps() < core_rise_ps + TX_RISE + 10000);
     gap = 0;
     if (seq_expected_valid[lane]) gap = int'(6'(play_cell.seq_number - seq_expected[lane]));
@@ -1559,6 +1571,8 @@ module ctu_top_tb;
       entry.write_low = edge_ps + longint'(CORE_PERIOD * 1000.0) * ((b == 0) ? 7 : (b + 1) / 2 + 7);
       entry.write_high = entry.write_low + longint'(CORE_PERIOD * 1000.0) * (WRITE_MAX + CREDIT_SLACK + 4);
       entry.in_ps = (b == 0) ? play_cell.in_ps : 0;
+      entry.release_ps = edge_ps;
+      entry.release_exact = latency_sweep && low == high && r >= play_cell.arrival + WRITE_MAX && !after_reset;
       tx_expect[lane].push_back(entry);
       tx_written_any[lane].push_back(entry.write_low);
       if (!entry.optional) tx_written_sure[lane].push_back(entry.write_high);
@@ -1699,6 +1713,16 @@ module ctu_top_tb;
           if (tx_expect[lane][i].optional && tx_expect[lane][i].first) tx_accepted_low[lane] += 7;
           tx_expect[lane][i].optional = 1'b0;
         end
+
+      // A filler in the slot before shows that the FIFO was empty, so block 0
+      // leaves as soon as its write crosses to tx_clk
+      if (tx_expect[lane][0].release_exact && tx_ready_mode[lane] == 1 && filler_slots[lane].size() > 0 &&
+          slot_ps - filler_slots[lane][filler_slots[lane].size() - 1] < longint'(tx_period[lane] * 1500.0)) begin
+        latency = slot_ps - tx_expect[lane][0].release_ps;
+        if (sweep_cells[lane] == 0 || latency < sweep_low[lane]) sweep_low[lane] = latency;
+        if (sweep_cells[lane] == 0 || latency > sweep_high[lane]) sweep_high[lane] = latency;
+        sweep_cells[lane]++;
+      end
       fillers_since_cell[lane] = 0;
       fillers_counted[lane] = 0;
       filler_slots[lane].delete();
@@ -1737,6 +1761,7 @@ module ctu_top_tb;
     logic        droppable;
     logic        optional;
     logic        stale;
+    logic        surplus;
     logic [31:0] number;
   } rx_cell_t;
 
@@ -1751,6 +1776,14 @@ module ctu_top_tb;
   int       rx_completed [LANES];
   bit       rx_drop_phase [LANES];
 
+  // A stream with a budget stops on the cell boundary after that many cells
+  int       rx_budget [LANES];
+
+  // While a buffer fills from empty with no transmit credit, its first
+  // INGRESS_CELLS cells are kept and the rest are surplus
+  bit       fill_on = 1'b0;
+  int       fill_kept [LANES];
+
   // Sequence and tag references of each lane's cells on fab_tx
   logic [5:0]  seq_last [LANES];
   int          seq_pending_counted [LANES];
@@ -1760,6 +1793,7 @@ module ctu_top_tb;
   int          cells_matched [LANES];
 
   function automatic void rx_drive(int lane);
+    if (rx_budget[lane] == 0 && rx_count[lane] == 0) rx_mode[lane] = RX_OFF;
     if (rx_mode[lane] == RX_FULL) begin
       pcs_rx_valid[lane] = 1'b1;
       pcs_rx_block[lane] = client_block(200 + lane, rx_index[lane]);
@@ -1806,6 +1840,16 @@ module ctu_top_tb;
     entry.droppable = rx_drop_phase[lane];
     entry.stale = core_in_reset;
     entry.optional = cut || (!core_in_reset && now_ps() < core_rise_ps + CORE_RISE_RX);
+    entry.surplus = 1'b0;
+    if (fill_on && !cut) begin
+      if (fill_kept[lane] < INGRESS_CELLS) begin
+        fill_kept[lane]++;
+      end else begin
+        entry.droppable = 1'b1;
+        entry.surplus = 1'b1;
+      end
+    end
+    if (rx_budget[lane] > 0) rx_budget[lane]--;
     entry.number = rx_completed[lane];
     rx_completed[lane]++;
     rx_cells[lane].push_back(entry);
@@ -1839,6 +1883,8 @@ module ctu_top_tb;
       return;
     end
     if (rx_cells[lane][found].stale) fail($sformatf("lane %0d cell %0d from before a core reset was sent", lane, rx_cells[lane][found].number));
+    if (rx_cells[lane][found].surplus)
+      fail($sformatf("lane %0d cell %0d was kept with %0d cells already in the ingress buffer", lane, rx_cells[lane][found].number, INGRESS_CELLS));
     counted = 0;
     uncounted = 0;
     for (int i = 0; i < found; i++) begin
@@ -2068,6 +2114,8 @@ module ctu_top_tb;
       rx_partial_ps[lane] = 0;
       rx_completed[lane] = 0;
       rx_drop_phase[lane] = 1'b0;
+      rx_budget[lane] = -1;
+      fill_kept[lane] = 0;
       seq_pending_counted[lane] = 0;
       seq_pending_uncounted[lane] = 0;
       tag_known[lane] = 1'b0;
@@ -2086,6 +2134,9 @@ module ctu_top_tb;
       far_offsets[lane] = '0;
       far_seq[lane] = 0;
       seq_expected[lane] = '0;
+      sweep_low[lane] = 0;
+      sweep_high[lane] = 0;
+      sweep_cells[lane] = 0;
       tx_presented_block[lane] = '0;
     end
     for (int vc = 0; vc < 9; vc++) begin
@@ -2394,6 +2445,7 @@ module ctu_top_tb;
   // ==========================================================================
 
   task automatic test_backpressure();
+    bit busy;
     loopback = 1'b1;
     traffic_start(8'hFF);
     wait_ns(2500.0);
@@ -2419,7 +2471,63 @@ module ctu_top_tb;
       if (gap_cells[lane] == 0) fail($sformatf("lane %0d saw no sequence gap", lane));
     end
     note($sformatf("lane 0 dropped %0d cells, lane 7 %0d", ingress_drops[0], ingress_drops[7]));
+
+    // Every buffer fills from empty with no transmit credit, once at each
+    // position of its Johnson pointers. A few cells sent beforehand move the
+    // read pointer to the position. The streams restart into running
+    // outputs, so their latency is not judged.
+    for (int lane = 0; lane < LANES; lane++) latency_active[lane] = 1'b0;
+    for (int position = 0; position < 2 * INGRESS_CELLS; position++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        rx_budget[lane] = (position - cells_matched[lane] % (2 * INGRESS_CELLS) + 2 * INGRESS_CELLS) % (2 * INGRESS_CELLS);
+        if (rx_budget[lane] > 0) rx_mode[lane] = RX_FULL;
+      end
+      ingress_settle();
+      for (int lane = 0; lane < LANES; lane++)
+        if (cells_matched[lane] % (2 * INGRESS_CELLS) != position)
+          fail($sformatf("lane %0d has sent %0d cells before the fill at position %0d", lane, cells_matched[lane], position));
+
+      // the read response spends the last credit
+      credit_hold = 1'b1;
+      reg_write(TOP, TX_CREDITS, 32'd1);
+      config_sync();
+      fill_on = 1'b1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        fill_kept[lane] = 0;
+        rx_budget[lane] = 2 * INGRESS_CELLS;
+        rx_mode[lane] = RX_FULL;
+      end
+      do begin
+        @(negedge clk_core);
+        busy = 1'b0;
+        for (int lane = 0; lane < LANES; lane++) if (rx_mode[lane] != RX_OFF) busy = 1'b1;
+      end while (busy);
+      fill_on = 1'b0;
+      reg_write(TOP, TX_CREDITS, 32'(FABRIC_CREDITS));
+      credit_hold = 1'b0;
+      config_sync();
+      ingress_settle();
+    end
+    for (int lane = 0; lane < LANES; lane++) rx_budget[lane] = -1;
+    drain(3000.0);
     final_checks();
+  endtask
+
+  // Every kept cell sent, every credit back and the read pointers across
+  task automatic ingress_settle();
+    real start;
+    bit  busy;
+    start = $realtime;
+    do begin
+      wait_ns(20.0);
+      busy = (credit_due.size() > 0);
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (rx_mode[lane] != RX_OFF) busy = 1'b1;
+        foreach (rx_cells[lane][i]) if (!rx_cells[lane][i].droppable) busy = 1'b1;
+      end
+    end while (busy && $realtime < start + 2000.0);
+    if (busy) fail("the ingress buffers did not empty within 2 us");
+    wait_ns(100.0);
   endtask
 
   // ==========================================================================
@@ -3009,10 +3117,13 @@ module ctu_top_tb;
   // Test: playout
   // ==========================================================================
 
+  localparam int SWEEP_CELLS = 64;
+
   task automatic test_playout();
     logic [39:0] due;
     longint      start;
     longint      arrival;
+    longint      release_cycle;
 
     // cells arrive while their lane releases, with beat 0 in even and odd cycles
     for (int k = 0; k < 60; k++)
@@ -3060,6 +3171,28 @@ module ctu_top_tb;
     reg_write(4'd4, LATENCY, 32'd16384 - 32'd2000);
     wait_ns(2000.0);
     drain(3000.0);
+
+    // One cell at a time into an idle output, released in even and odd
+    // cycles. Releases 61 cycles apart step through the tx_clk phase, so
+    // block 0 of every cell must leave within one tx_clk period of the others.
+    latency_sweep = 1'b1;
+    start = cycle + 100;
+    for (int k = 0; k < SWEEP_CELLS; k++)
+      for (int lane = 0; lane < LANES; lane++) begin
+        release_cycle = start + 61 * k + 5 * lane;
+        far_cell(lane, tod_ahead(release_cycle) - servo_ofs[lane], release_cycle - 50);
+      end
+    drain(6000.0);
+    latency_sweep = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      note($sformatf("lane %0d block 0 leaves %0d to %0d ps after the release, over %0d cells",
+                     lane, sweep_low[lane], sweep_high[lane], sweep_cells[lane]));
+      if (sweep_cells[lane] < SWEEP_CELLS / 2)
+        fail($sformatf("lane %0d had %0d of %0d cells released into an idle output", lane, sweep_cells[lane], SWEEP_CELLS));
+      else if (sweep_high[lane] - sweep_low[lane] >= longint'(tx_period[lane] * 1000.0))
+        fail($sformatf("lane %0d block 0 leaves %0d to %0d ps after the release, more than one tx_clk period apart",
+                       lane, sweep_low[lane], sweep_high[lane]));
+    end
     final_checks();
   endtask
 
