@@ -1040,7 +1040,7 @@ data, order and deadlock at the smallest size at which requests collide.
 -------------------
 
 Runs are named by their plusargs. The top-level testbench has the twelve runs
-listed below, and the lane testbench, marked "lane" in the test plan, has six
+listed below, and the lane testbench, marked "lane" in the test plan, has eight
 of its own. Each run checks the time of day, the tags and the stamps that it
 sees, and ends in the credit and register checks of the idle block.
 
@@ -1051,10 +1051,10 @@ sees, and ends in the credit and register checks of the idle block.
    ========================= ========== ===============================================================
    test=workload             top        eight 16GFC lanes in loopback, each direction saturated
    test=aligned              top        all lanes aligned at full rate, probes together, configuration reads
-   test=backpressure         top        transmit credits withheld past the ride-out time
+   test=backpressure         top        transmit credits withheld past the ride-out time, buffers filled at every pointer position
    test=servo                top        far time of day ahead, behind, across the wrap, 2^38 apart
    test=lost_cell            top        cells lost by the far end, sequence gaps
-   test=playout              top        macro collisions, releases of all lanes at once, full queues
+   test=playout              top        macro collisions, releases of all lanes at once, full queues, release latency on even and odd cycles
    test=credits              top        single-cell traffic, credit collisions, ``TX_CREDITS`` writes
    test=errors               top        receive gaps, stray beats, bad kinds and targets, overflows
    test=tod_load             top        loads forward and back in traffic, *T* against simulated time
@@ -1067,6 +1067,8 @@ sees, and ends in the credit and register checks of the idle block.
    test=ingress              lane       grants, data before probes, drops at a full buffer
    test=egress               lane       gap fillers, underruns, overflows, start level
    test=resets               lane       each reset and the first access after it
+   test=fifo                 lane       transmit FIFO space at the seven-place boundary, every start level
+   test=status               lane       STATUS kept against register accesses in every cycle around a drop
    ========================= ========== ===============================================================
 
 13.4 Test plan
