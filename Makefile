@@ -199,10 +199,10 @@ $(TOP)/3_place.stamp: $(TOP)/3_1_global.stamp FORCE
 top-early: top-place
 	$(SIGNOFF) signoff/ctu_top.toml --early $(TOP)/3_place.odb --out build/signoff/ctu_top.early
 
-TOP_VIEWS       := $(LANE)/views/ctu_lane_SS.lib $(LANE)/views/ctu_lane_FF.lib
-TOP_CLOCK_FLOW  := $(TOP_BASE) flow/ctu_top/clock.tcl
+TOP_VIEWS       := $(foreach corner,SS FF,$(LANE)/views/ctu_lane_$(corner).lib $(LANE)/views/ctu_lane_$(corner)_shift.lib)
+TOP_CLOCK_FLOW  := $(TOP_BASE) flow/ctu_top/corners.tcl flow/ctu_top/clock.tcl
 TOP_ROUTE_FLOW  := $(TOP_BASE) flow/ctu_top/route.tcl
-TOP_ECO_FLOW    := $(TOP_BASE) flow/eco.tcl
+TOP_ECO_FLOW    := $(TOP_BASE) flow/ctu_top/corners.tcl flow/eco.tcl
 
 .PHONY: top-cts top-grt top-route top-final
 
@@ -281,8 +281,11 @@ lane-views: $(LANE)/views.stamp
 
 $(LANE)/views.stamp: $(LANE)/$(VIEW_SOURCE).stamp FORCE
 	$(call stage,$(LANE)/$(VIEW_SOURCE).odb $(LANE_FLOW) flow/ctu_lane/views.tcl $(LANE_SDC),$(VIEW_CORNERS),\
-	  for corner in $(VIEW_CORNERS); do \
-	    VIEW_SOURCE=$(VIEW_SOURCE) VIEW_CORNER=$$corner $(OPENROAD) flow/ctu_lane/views.tcl 2>&1 | tee $(LANE)/logs/views_$$corner.log > /dev/null; \
+	  for mode in func shift; do \
+	    for corner in $(VIEW_CORNERS); do \
+	      VIEW_SOURCE=$(VIEW_SOURCE) VIEW_CORNER=$$corner VIEW_MODE=$$mode $(OPENROAD) flow/ctu_lane/views.tcl \
+	        2>&1 | tee $(LANE)/logs/views_$${corner}_$$mode.log > /dev/null; \
+	    done; \
 	  done)
 
 # ----------------------------------------------------------------------------

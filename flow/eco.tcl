@@ -5,14 +5,18 @@
 
 source flow/$::env(ECO_LEVEL)/setup.tcl
 
-# The top reads its lanes' views with the kit's libraries
+# The top reads its lanes' views of each mode with the kit's libraries
+if {$::env(ECO_LEVEL) eq "ctu_top"} {
+  source flow/ctu_top/corners.tcl
+}
 proc read_mode {mode} {
   global sdc_file shift_sdc macros
-  set sdc [dict get [list func $sdc_file shift $shift_sdc] $mode]
-  if {[llength [info procs ctu_read_level_corners]]} {
-    ctu_read_level_corners $sdc
+  if {$::env(ECO_LEVEL) ne "ctu_top"} {
+    ctu_read_corners [dict get [list func $sdc_file shift $shift_sdc] $mode] $macros
+  } elseif {$mode eq "func"} {
+    ctu_read_level_corners $sdc_file
   } else {
-    ctu_read_corners $sdc $macros
+    ctu_read_shift_corners
   }
 }
 
@@ -39,9 +43,6 @@ if {$mode eq "report"} {
 read_mode $mode
 ctu_set_rc
 set_dont_use $kit_dont_use
-if {[info exists hold_delay_cells]} {
-  unset_dont_use $hold_delay_cells
-}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 ctu_extract
 

@@ -1,11 +1,12 @@
 # ============================================================================
 # views.tcl
-# Lane abstract and timing model, one corner
+# Lane abstract and timing model, one corner and mode
 # ============================================================================
 
 source flow/ctu_lane/setup.tcl
 
 set corner $::env(VIEW_CORNER)
+set mode   $::env(VIEW_MODE)
 read_db $build_dir/$::env(VIEW_SOURCE).odb
 ctu_read_libs $macros $corner
 
@@ -13,13 +14,19 @@ ctu_read_libs $macros $corner
 # run through the built tree
 set ::ctu_abstract_views 1
 set ::clock_tree_built   1
-ctu_read_sdc $sdc_file
+ctu_read_sdc [dict get [list func $sdc_file shift $shift_sdc] $mode]
 ctu_set_rc
 set_wire_rc -clock -layer $clock_wire
 estimate_parasitics -placement
 
+# The top's flow times its shift mode with the shift-mode model, in which
+# the transmit and receive arcs refer to the lane's scan_clk pin
 file mkdir $build_dir/views
-if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $build_dir/views/$design.lef
+if {$mode eq "func"} {
+  if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $build_dir/views/$design.lef
+  }
+  write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/views/${design}_$corner.lib
+} else {
+  write_timing_model -library_name ${design}_${corner}_shift -cell_name $design $build_dir/views/${design}_${corner}_shift.lib
 }
-write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/views/${design}_$corner.lib

@@ -4,6 +4,7 @@
 # ============================================================================
 
 source flow/ctu_top/setup.tcl
+source flow/ctu_top/corners.tcl
 
 set step $::env(CLOCK_STEP)
 
@@ -33,7 +34,6 @@ if {$step eq "tree"} {
   ctu_set_rc
   set_wire_rc -clock -layer $clock_wire
   set_dont_use $kit_dont_use
-  unset_dont_use $hold_delay_cells
 
   set db    [ord::get_db]
   set block [ord::get_db_block]
@@ -531,7 +531,7 @@ switch $step {
   }
   shift {
     read_db $build_dir/4_2_func.odb
-    ctu_read_level_corners $shift_sdc
+    ctu_read_shift_corners
   }
   report {
     read_db $build_dir/4_cts.odb
@@ -541,7 +541,6 @@ switch $step {
 ctu_set_rc
 set_wire_rc -clock -layer $clock_wire
 set_dont_use $kit_dont_use
-unset_dont_use $hold_delay_cells
 estimate_parasitics -placement
 
 if {$step eq "report"} {

@@ -17,7 +17,6 @@ ctu_read_level_corners $sdc_file
 ctu_set_rc
 set_wire_rc -clock -layer $clock_wire
 set_dont_use $kit_dont_use
-unset_dont_use $hold_delay_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 if {$step eq "global"} {

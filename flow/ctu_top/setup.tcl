@@ -187,12 +187,6 @@ set macro_leaf_reach  40.0
 # Hold repair after the tree, margin in ps
 set hold_margin 5
 
-# In shift mode the lanes' model launches the PCS outputs from their tx_clk
-# pins, about 160 ps ahead of the top's scan_clk budget at FF, for each of
-# 536 bits. The kit's HB delay cells, which the kit's dont-use list bars,
-# are freed so that hold repair needs fewer cells there than with BUFx2.
-set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
