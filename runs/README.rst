@@ -22,10 +22,15 @@ its record says otherwise. A dash means the stage did not produce the figure.
    7    ctu_lane global route       +1.3      0.0       +5.2     0         -     4,005       r07_lane_route.rst
    8    ctu_lane detailed route     -         -         -        0         160   4,005       r07_lane_route.rst
    9    ctu_top  global route       -198.0    -33,380   -115.3   192,050   -     -           r09_top_tree_grt.rst
+   10   ctu_lane global route       -63.9     -63.9     -0.5     0         -     4,072       r10_lane_pin_budgets.rst
+   11   ctu_top  clock tree         +0.1      0.0       +4.0     -         -     7,319       r11_top_pcs_hold.rst
    ==== ======== ================== ========= ========= ======== ========= ===== =========== ========================
 
 Run 8 was stopped in the sixth iteration of detailed routing; its DRC
-column is the router's marker count there, not a sign-off DRC figure. Runs 7 and 8 report the worst of SS and FF.
+column is the router's marker count there, not a sign-off DRC figure. Runs 7, 8 and 10 report the worst of SS and FF. Run 10's detailed route was
+still running when this table was written (19 router markers after its
+seventh iteration); run 11's figures are after the tree and func repair,
+with placement parasitics.
 
 The top's area counts its own cells only; the eight lanes and sixteen macros
 are placed as blocks.

@@ -17,44 +17,75 @@ The block is built in ASAP7 at 1.125 GHz as two levels: the lane partition
 ## Status
 
 The design is **not signed off**. The RTL, both testbenches, the Murphi
-models, the constraints and the flow through placement are in place at both
-levels, the lane is through its clock tree and global route, and the top
-through placement. No level has been routed to GDS or through a whole
-`signoff run` yet. Every miss stands in `signoff/pending`.
+models, the constraints and the flow to GDS are in place at both levels.
+The lane has been rebuilt from synthesis with its PCS budgets counted at
+its own pins and is in detailed routing (run 10). The top has been placed
+and its tree built on the lane's new model (run 11); its func timing meets
+after the tree, and it is being rebuilt with the lane's shift-mode model
+for its shift repair. No level has been through a whole `signoff run` yet.
+Every miss stands in `signoff/pending`.
 
 | Item | State |
 |---|---|
-| RTL, both levels, full size | complete; `INGRESS_CELLS` = 3 from the trial synthesis |
+| RTL, both levels, full size | complete; freeze proposed at commit d1be8c8, the last to change `rtl/` |
 | Benches (`signoff --only lock,design,bench`) | pass at both levels |
-| Mutants | lane 27 of 30 and 20 of 20; top 26 of 30 (bar 26) with four survivors still to answer |
-| Coverage | lane 100% lines and branches, top 99.7% and 99.3% |
+| Mutants | lane 27 of 30 and 20 of 20; top 28 of 30 (bar 26) |
+| Coverage, in CI | lane 100% of lines and branches, top 99.72% and 99.53% |
 | Murphi models (`make model`) | 6 of 6 expected outcomes |
-| Lane | placed, tree built, global route clean; detailed route stopped at about 160 router markers (run 8) |
-| Top | placed at 2.001:1, floorplan check passes; tree built and globally routed with 192,050 overflow, caused by 14.7% hold buffers at the PCS ports (run 9) |
-| `signoff run --early` | SIGNOFF PARTIAL at both levels, nothing failing |
-| Whole sign-off, GDS, hand-off views | not reached |
+| Lane | rebuilt (run 10): placed at 57.67%, tree, global route without overflow, detailed route in progress |
+| Top | placed at 2.001:1, floorplan check passes; tree and repair meet func timing (run 11); route, GDS not reached |
+| `signoff run --early` | SIGNOFF PARTIAL at both levels, nothing failing, last run before the PCS budget change |
+| Whole sign-off, GDS, hand-off views | targets written (`make signoff`, `make views`), not reached |
 
-The figures below come from commit a0336a7 and the runs named in `runs/README.rst`.
-Figures at the top rest on the typical-only model of the SRAM macro and are
-estimates.
+The figures below come from commit 60727eb and the runs named in
+`runs/README.rst`. Figures at the top rest on the typical-only model of the
+SRAM macro and on the lane's views taken after its tree, and are estimates.
+
+### Placed outlines
+
+| Level | Die (um) | Utilization when placed | Run |
+|---|---|---|---|
+| `ctu_lane` | 114.480 x 57.240 (2.000:1) | 57.67% (cells and taps over the core) | 10 |
+| `ctu_top` | 458.784 x 229.230 (2.001:1) | 23.59% of the free core, lanes and macros excluded | 11 |
+
+### Known weaknesses
+
+- Two top mutants survive and no test at the ports can kill them: an odd
+  playout macro's write enable stuck at 1 writes only words already read,
+  which the next cell into that slot always writes again, and an inverted
+  stage of a lane's underrun synchronizer leaves its toggle-to-pulse output
+  unchanged after reset.
+- The check that a fourth cell is dropped at a full ingress buffer (top
+  `test=backpressure`) has not been seen to fail on a mutant.
+- The top's release-latency check in `test=playout` passes with 20 to 200 ps
+  to spare and relies on the transmit FIFO crossing taking a fixed number of
+  tx_clk edges in simulation.
+- The sign-off command times a hardened block with one Liberty per corner in
+  every mode. The top's shift mode is therefore timed with the lane's func
+  model, which launches the PCS outputs from the lanes' tx_clk pins. The
+  flow uses the lane's shift-mode model there, and flat timing checks the
+  real shift paths.
+- The lane's chains begin wherever the serpentine starts, so `scan_in[0]`
+  reaches its first flop over a long wire (-63.9 ps at global route, run 10).
+- The top's scan shift simulation in Icarus runs at about 110 cycles a
+  minute, about 1.7 hours for all chains.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk_core period | 888 ps | placed top WNS -42.1 ps at SS (placed target -44 ps) | 6 |
-| lane setup and hold, SS and FF | 0 ps | +1.3 ps and +5.2 ps at global route, estimated parasitics | 7 |
+| clk_core period | 888 ps | top +0.1 ps after tree and repair at SS (placement parasitics); lane -63.9 ps at global route (one chain input) | 11, 10 |
 | throughput, `bench_cycles_per_cell` | at most 4.0 | 4.000 | bench `test=workload` |
-| lane size | 24,000 cells planned | 20,042 synthesized | 1 |
-| top own size | 16,000 cells planned | about 33,500 synthesized, 39,791 placed | 6 |
-| lane utilization, placed | 58% | 57.7% | 7 |
-| lane outline | 2:1 | 114.480 x 57.240 um, 2.000:1 | 7 |
-| top outline | 2:1 | 458.784 x 229.230 um, 2.001:1 | 6 |
-| top channels | at most 12 um | 11.97 um | 6 |
-| clk_core insertion, both levels | at most 600 ps | 576 to 651 ps at SS with derates, top registers and lane leaves | 9 |
-| clk_core skew, both levels | at most 100 ps | lane 43.9 ps at global route; flat not measured | 7 |
-| hold buffers | 8% lane, 10% top | lane 3.41% at global route; top 14.7% after its tree | 7, 9 |
-| SLVT cells | at most 25% | lane 5.4%, top 1.9% | 7, 6 |
+| lane size | 24,000 cells planned | 20,042 synthesized, 23,477 at global route | 1, 10 |
+| top own size | 16,000 cells planned | about 33,500 synthesized, 39,739 placed | 11 |
+| lane utilization, placed | 58% | 57.67% | 10 |
+| lane outline | 2:1 | 114.480 x 57.240 um, 2.000:1 | 10 |
+| top outline | 2:1 | 458.784 x 229.230 um, 2.001:1 | 11 |
+| top channels | at most 12 um | 11.97 um | 11 |
+| clk_core insertion, both levels | at most 600 ps | 495 to 604 ps at SS, top groups with the lane's model, placement parasitics | 11 |
+| clk_core skew, both levels | at most 100 ps | lane 74.6 ps at global route; flat not measured | 10 |
+| hold buffers | 8% lane, 10% top | lane 4.89% at global route; top 2.63% after func repair, 8.61% after shift repair on the func model | 10, 11 |
+| SLVT cells | at most 25% | lane 5.43%, top 2.94% | 10, 11 |
 | static IR drop | 1% lane, 2% top | not measured | |
 | setup and hold at SS, TT, FF, both modes, extracted | 0 ps | not measured | |
 
@@ -87,19 +118,24 @@ The test command, which `.ci/run` calls, is:
 
     make ci
 
-It runs the lock, design and bench checks of `signoff` at both levels, the
-reference-model self-test, `signoff run --early` on both levels, the lane flow
-through global placement, and the floorplan check. `make` rebuilds every
-result from the committed files, and `make lane-place top-place` stops at
-placement. `build/` holds all outputs.
+It runs the lock, design, bench and mutant checks of `signoff` at both
+levels, line and branch coverage, the reference-model self-test, `signoff run
+--early` on both levels, the lane flow through placement, and the floorplan
+and scan check. `make` rebuilds every
+result from the committed files, `make lane-final top-final` builds both
+levels to GDS, and `make signoff` runs the sign-off command and the own
+checks after them. `build/` holds all outputs.
 
 ## Own checks
 
 `checks/` holds the project's scripts for the targets that `signoff` does not
-measure: the four-state reset check in Icarus (passes on RTL and on the
-synthesized netlists of both levels), SLVT share, hold-buffer area by cause,
-flat core clock insertion and skew, flat timing of both levels in both modes
-at SS, TT and FF, and the sum of the two levels' IR drops. The last four need
-final netlists and parasitics and have not run on real results yet. The
-floorplan and scan check is `flow/check_floorplan.tcl` (`make
-check-floorplan LEVEL=...`), and it passes on both placed levels.
+measure, and `checks/README.rst` gives each one's limit, command, and the bad
+input on which it was seen to fail. `make signoff` runs the sign-off command
+on the lane and then the top, and then every own check: floorplan and
+utilization on the placed levels, flat core clock insertion and skew at SS
+and FF, clock-path slew, hold-buffer area by cause, SLVT share, the sum of
+the two levels' IR drops, the four-state reset simulation, the scan shift
+simulation of every chain, and flat timing of both levels in both modes at
+SS, TT and FF. It fails unless every sign-off run says `SIGNOFF PASS` and
+every check passes. `make views` writes the hand-off views of both levels.
+None of these has run on final data yet.
