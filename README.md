@@ -20,9 +20,10 @@ The design is **not signed off**. The RTL, both testbenches, the Murphi
 models, the constraints and the flow to GDS are in place at both levels.
 The lane has been rebuilt from synthesis with its PCS budgets counted at
 its own pins and is in detailed routing (run 10). The top has been placed
-and its tree built on the lane's new model (run 11); its func timing meets
-after the tree, and it is being rebuilt with the lane's shift-mode model
-for its shift repair. No level has been through a whole `signoff run` yet.
+and its tree built on the lane's new models (runs 11 and 12); its timing
+meets after the tree, but global routing overflows (40,688, mostly
+horizontal on M6), because the lane's abstract blocks M2 to M6 over every
+lane (run 12). No level has been through a whole `signoff run` yet.
 Every miss stands in `signoff/pending`.
 
 | Item | State |
@@ -33,7 +34,7 @@ Every miss stands in `signoff/pending`.
 | Coverage, in CI | lane 100% of lines and branches, top 99.72% and 99.53% |
 | Murphi models (`make model`) | 6 of 6 expected outcomes |
 | Lane | rebuilt (run 10): placed at 57.67%, tree, global route without overflow, detailed route in progress |
-| Top | placed at 2.001:1, floorplan check passes; tree and repair meet func timing (run 11); route, GDS not reached |
+| Top | placed at 2.001:1, floorplan check passes; tree and repair meet timing (run 12); global route overflows, detailed route not started |
 | `signoff run --early` | SIGNOFF PARTIAL at both levels, nothing failing, last run before the PCS budget change |
 | Whole sign-off, GDS, hand-off views | targets written (`make signoff`, `make views`), not reached |
 
@@ -74,7 +75,7 @@ SRAM macro and on the lane's views taken after its tree, and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk_core period | 888 ps | top +0.1 ps after tree and repair at SS (placement parasitics); lane -63.9 ps at global route (one chain input) | 11, 10 |
+| clk_core period | 888 ps | top +0.5 ps after tree and repair at SS (placement parasitics); lane -63.9 ps at global route (one chain input) | 12, 10 |
 | throughput, `bench_cycles_per_cell` | at most 4.0 | 4.000 | bench `test=workload` |
 | lane size | 24,000 cells planned | 20,042 synthesized, 23,477 at global route | 1, 10 |
 | top own size | 16,000 cells planned | about 33,500 synthesized, 39,739 placed | 11 |
@@ -84,8 +85,8 @@ SRAM macro and on the lane's views taken after its tree, and are estimates.
 | top channels | at most 12 um | 11.97 um | 11 |
 | clk_core insertion, both levels | at most 600 ps | 495 to 604 ps at SS, top groups with the lane's model, placement parasitics | 11 |
 | clk_core skew, both levels | at most 100 ps | lane 74.6 ps at global route; flat not measured | 10 |
-| hold buffers | 8% lane, 10% top | lane 4.89% at global route; top 2.63% after func repair, 8.61% after shift repair on the func model | 10, 11 |
-| SLVT cells | at most 25% | lane 5.43%, top 2.94% | 10, 11 |
+| hold buffers | 8% lane, 10% top | lane 4.89% at global route; top 4.55% after its tree's shift repair | 10, 12 |
+| SLVT cells | at most 25% | lane 5.43%, top 2.81% | 10, 12 |
 | static IR drop | 1% lane, 2% top | not measured | |
 | setup and hold at SS, TT, FF, both modes, extracted | 0 ps | not measured | |
 
