@@ -270,11 +270,11 @@ include flow/signoff.mk
 # Lane views for the top
 # ----------------------------------------------------------------------------
 
-# Abstract and timing models of the lane with its clock tree built. Each
-# corner is written in a session of its own, because with several corners
-# loaded every model gets the slow corner's clock-to-output.
+# Abstract and timing models of the routed lane. Each corner is written in
+# a session of its own, because with several corners loaded every model
+# gets the slow corner's clock-to-output.
 VIEW_CORNERS := SS TT FF
-VIEW_SOURCE  := 4_cts
+VIEW_SOURCE  := 6_final
 
 .PHONY: lane-views
 lane-views: $(LANE)/views.stamp

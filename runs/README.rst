@@ -22,18 +22,19 @@ its record says otherwise. A dash means the stage did not produce the figure.
    7    ctu_lane global route       +1.3      0.0       +5.2     0         -     4,005       r07_lane_route.rst
    8    ctu_lane detailed route     -         -         -        0         160   4,005       r07_lane_route.rst
    9    ctu_top  global route       -198.0    -33,380   -115.3   192,050   -     -           r09_top_tree_grt.rst
-   10   ctu_lane global route       -63.9     -63.9     -0.5     0         -     4,072       r10_lane_pin_budgets.rst
+   10   ctu_lane detailed route     -63.9     -63.9     -0.5     0         0     4,072       r10_lane_pin_budgets.rst
    11   ctu_top  clock tree         +0.1      0.0       +4.0     -         -     7,319       r11_top_pcs_hold.rst
    12   ctu_top  global route       +0.5      0.0       -0.2     40,688    -     7,474       r12_top_grt_m6.rst
    ==== ======== ================== ========= ========= ======== ========= ===== =========== ========================
 
 Run 8 was stopped in the sixth iteration of detailed routing; its DRC
-column is the router's marker count there, not a sign-off DRC figure. Runs 7, 8 and 10 report the worst of SS and FF. Run 10's detailed route was
-still running when this table was written (19 router markers after its
-seventh iteration); run 11's figures are after the tree and func repair,
-and run 12's timing after the tree's shift repair, with placement
-parasitics; its overflow is from a diagnostic route of three congestion
-iterations.
+column is the router's marker count there, not a sign-off DRC figure. Runs
+7, 8 and 10 report the worst of SS and FF. Run 10's timing is from global
+route. Its detailed route ended with no router marker, but its database was
+lost when the fill step that followed failed, so its DRC column too is the
+router's count. Run 11's figures are after the tree and func repair, and
+run 12's timing after the tree's shift repair, with placement parasitics;
+run 12's overflow is from a diagnostic route of three congestion iterations.
 
 The top's area counts its own cells only; the eight lanes and sixteen macros
 are placed as blocks.

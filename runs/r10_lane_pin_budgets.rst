@@ -46,6 +46,27 @@ clk_core skew rose from 31.9 ps at the tree to 74.6 ps at global route
 leaves were not traced in this run.
 
 Detailed routing took 12,791 markers after its first iteration, then 2,797,
-2,167, 324, 78, 41 and 19, at 11 to 25 minutes an iteration on eight threads
-(about 10 GB). The per-layer adjustment cut the first iteration's markers by
-6% only, so the route time is still the main cost of a lane run.
+2,167, 324, 78, 41, 19, 19, 6 and 0, and finished after 3 hours 2 minutes
+on eight threads (15 h 25 min of CPU, 12.1 GB at its peak)::
+
+   [INFO DRT-0198] Complete detail routing.
+   Total wire length = 201738 um.
+   [INFO DRT-0267] cpu time = 15:25:17, elapsed time = 03:01:46, memory = 9681.20 (MB), peak = 12074.49 (MB)
+
+The fill step that follows then stopped, and the routed database was never
+written::
+
+   [ERROR DPL-0050] No fillers found for RVTN.
+   Error: route.tcl, 87 DPL-0050
+
+The fill list held LVT fill and decap cells only, and the filler placer
+matches each gap's implant to its neighbours, so the RVT cells of the lane
+found no filler. Fill now takes the cells of every threshold (tried on the
+globally routed lane: 24,714 fillers placed, ``check_placement`` clean),
+and both levels write the routed database before antennas and fill.
+
+The route time is the lane's main cost: the per-layer adjustment cut the
+first iteration's markers by 6% only, and the last markers stayed between
+x = 27 and 33 um, y = 15 and 42 um for several iterations of 20 to 25
+minutes each. The lane must be routed again from the floorplan, since its
+chains now also begin near their ``scan_in`` pins.

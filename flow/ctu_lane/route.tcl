@@ -67,6 +67,10 @@ detailed_route \
   -drc_report_iter_step     5 \
   -verbose 1
 
+# The routed database is kept before antennas and fill, so that a failure
+# in those steps does not cost the route
+write_db $build_dir/5_2_route_wires.odb
+
 # ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------

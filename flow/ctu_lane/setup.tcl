@@ -132,9 +132,13 @@ set hold_margin 6
 # and it needed over 95 minutes (run 8). Reserving more of M2 and M3 moves
 # the longer connections to M4-M6.
 set route_adjustments {M2 0.50 M3 0.35 M4 0.15 M5 0.10 M6 0.10}
-set fill_cells {
-  FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
-  DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
+# Fill and decap cells of every threshold, since the filler placer matches
+# each gap's implant to its neighbours (DPL-0050 with LVT fill alone)
+set fill_cells {}
+foreach vt $kit_vt_list {
+  foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${name}_ASAP7_75t_$vt
+  }
 }
 
 # A routed ECO repairs hold to the margin of the tree stage

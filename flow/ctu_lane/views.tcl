@@ -17,14 +17,21 @@ set ::clock_tree_built   1
 ctu_read_sdc [dict get [list func $sdc_file shift $shift_sdc] $mode]
 ctu_set_rc
 set_wire_rc -clock -layer $clock_wire
-estimate_parasitics -placement
+if {[string match 6_* $::env(VIEW_SOURCE)]} {
+  ctu_extract
+} else {
+  estimate_parasitics -placement
+}
 
-# The top's flow times its shift mode with the shift-mode model, in which
-# the transmit and receive arcs refer to the lane's scan_clk pin
+# The abstract keeps each routed shape as its own obstruction, so that the
+# top can use the free M4 and M6 tracks over the lanes (run 12: with every
+# used layer blocked whole, the top overflowed by 40,688 on M6). The top's
+# flow times its shift mode with the shift-mode model, in which the transmit
+# and receive arcs refer to the lane's scan_clk pin.
 file mkdir $build_dir/views
 if {$mode eq "func"} {
   if {$corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $build_dir/views/$design.lef
+    write_abstract_lef $build_dir/views/$design.lef
   }
   write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/views/${design}_$corner.lib
 } else {

@@ -194,9 +194,13 @@ set hold_margin 5
 # M2 and M3 are reserved more than the layers above, as in the lane, so
 # that the router's longer connections climb to M4-M7
 set route_adjustments {M2 0.50 M3 0.35 M4 0.15 M5 0.10 M6 0.10 M7 0.10}
-set fill_cells {
-  FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
-  DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
+# Fill and decap cells of every threshold, since the filler placer matches
+# each gap's implant to its neighbours (DPL-0050 with LVT fill alone)
+set fill_cells {}
+foreach vt $kit_vt_list {
+  foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${name}_ASAP7_75t_$vt
+  }
 }
 set eco_hold_margin $hold_margin
 

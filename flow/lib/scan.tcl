@@ -180,6 +180,108 @@ proc ctu_stitch_chains {chains buffer} {
     }
   }
   ctu_buffer_chain_inputs $chains $buffer
+  foreach chain $chains {
+    ctu_move_chain_ends {*}[lrange $chain 0 1]
+  }
+}
+
+# A chain's run starts and ends wherever the serpentine puts it, which can be
+# far from its pins, while the hops from scan_in and to scan_out are timed
+# in func mode (run 9: -198 ps to the top's scan_out[24]; run 10: -63.9 ps
+# from the lane's scan_in[0]). The flop nearest each pin is moved to that
+# end of the chain.
+proc ctu_move_chain_ends {scan_in scan_out} {
+  set block [ord::get_db_block]
+  regsub -all {[^A-Za-z0-9]} $scan_out _ label
+  set output [$block findInst output_$label]
+
+  # Chain order, from the input buffer's net to the output buffer
+  set head [[$block findBTerm $scan_in] getNet]
+  foreach iterm [$head getITerms] {
+    if {[string match input_* [[$iterm getInst] getName]]} {
+      set head [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  set flops [ctu_chain_flops $head [[$output findITerm A] getNet] $scan_in]
+
+  # First flop: the one nearest scan_in
+  set first [ctu_nearest_flop $flops [[$block findBTerm $scan_in] getBBox] 0]
+  if {$first ne [lindex $flops 0]} {
+    ctu_unlink_flop $first $output
+    set old_first [lindex $flops 0]
+    [$old_first findITerm SI] disconnect
+    [$old_first findITerm SI] connect [[$first findITerm QN] getNet]
+    [$first findITerm SI] disconnect
+    [$first findITerm SI] connect $head
+    set flops [ctu_chain_flops $head [[$output findITerm A] getNet] $scan_in]
+  }
+
+  # Last flop: the one nearest scan_out, never a synchronizer's first stage
+  set last [ctu_nearest_flop [lrange $flops 1 end] [[$block findBTerm $scan_out] getBBox] 1]
+  if {$last ne "" && $last ne [lindex $flops end]} {
+    ctu_unlink_flop $last $output
+    [$last findITerm SI] disconnect
+    [$last findITerm SI] connect [[$output findITerm A] getNet]
+    [$output findITerm A] disconnect
+    [$output findITerm A] connect [[$last findITerm QN] getNet]
+    $output setLocation {*}[$last getLocation]
+  }
+  set flops [ctu_chain_flops $head [[$output findITerm A] getNet] $scan_in]
+  utl::info FLW 91 "chain $scan_in: [llength $flops] flops from [[lindex $flops 0] getName] to [[lindex $flops end] getName]"
+}
+
+# Flops of a chain in order, from the net that feeds the first SI to the net
+# that the last QN drives
+proc ctu_chain_flops {head tail scan_in} {
+  set flops {}
+  set net $head
+  while {1} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq ""} {
+      utl::error FLW 90 "chain $scan_in breaks at net [$net getName]"
+    }
+    lappend flops $next
+    set net [[$next findITerm QN] getNet]
+    if {$net eq $tail} {
+      return $flops
+    }
+  }
+}
+
+proc ctu_nearest_flop {flops box skip_first_stages} {
+  set best ""
+  foreach flop $flops {
+    if {$skip_first_stages && [string match *stage1* [$flop getName]]} {
+      continue
+    }
+    lassign [$flop getLocation] x y
+    set distance [expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $flop
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Takes a flop out of its chain: its successor's SI, or the chain's output
+# buffer, moves to the net that fed the flop's own SI
+proc ctu_unlink_flop {flop output} {
+  set feed [[$flop findITerm SI] getNet]
+  foreach iterm [[[$flop findITerm QN] getNet] getITerms] {
+    if {[$iterm getMTerm] eq "NULL"} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] eq "SI" || [$iterm getInst] eq $output} {
+      $iterm disconnect
+      $iterm connect $feed
+    }
+  }
 }
 
 # The RTL ties every chain output low from one tie cell. Each output port

@@ -19,7 +19,10 @@ The block is built in ASAP7 at 1.125 GHz as two levels: the lane partition
 The design is **not signed off**. The RTL, both testbenches, the Murphi
 models, the constraints and the flow to GDS are in place at both levels.
 The lane has been rebuilt from synthesis with its PCS budgets counted at
-its own pins and is in detailed routing (run 10). The top has been placed
+its own pins (run 10). Its detailed route reached no router marker after 3
+hours, but the fill step that followed failed and the routed database was
+lost; fill and the route's database write are mended, and the lane must be
+routed again. The top has been placed
 and its tree built on the lane's new models (runs 11 and 12); its timing
 meets after the tree, but global routing overflows (40,688, mostly
 horizontal on M6), because the lane's abstract blocks M2 to M6 over every
@@ -33,7 +36,7 @@ Every miss stands in `signoff/pending`.
 | Mutants | lane 27 of 30 and 20 of 20; top 28 of 30 (bar 26) |
 | Coverage, in CI | lane 100% of lines and branches, top 99.72% and 99.53% |
 | Murphi models (`make model`) | 6 of 6 expected outcomes |
-| Lane | rebuilt (run 10): placed at 57.67%, tree, global route without overflow, detailed route in progress |
+| Lane | rebuilt (run 10): placed at 57.67%, tree, global route without overflow, detailed route clean but lost at fill |
 | Top | placed at 2.001:1, floorplan check passes; tree and repair meet timing (run 12); global route overflows, detailed route not started |
 | `signoff run --early` | SIGNOFF PARTIAL at both levels, nothing failing, last run before the PCS budget change |
 | Whole sign-off, GDS, hand-off views | targets written (`make signoff`, `make views`), not reached |
