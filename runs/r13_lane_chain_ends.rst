@@ -1,0 +1,38 @@
+============================================
+Run 13: lane chains that start at their pins
+============================================
+
+Run 13 repeats run 10 from the floorplan with each chain beginning on the
+flop nearest its ``scan_in`` pin and ending on the flop nearest its
+``scan_out`` pin. Placement is unchanged apart from the chain order; the
+floorplan check passes (57.67%, 3 chains, 6,497 flops)::
+
+   [INFO FLW-0091] chain scan_in[0]: 4482 flops from core_reset_n_reg to egr_data_q\[8\]_reg
+   [INFO FLW-0091] chain scan_in[1]: 1887 flops from u_ingress_buffer.g_entry\[1\].entry\[144\]_reg to u_ingress_buffer.g_entry\[2\].entry\[144\]_reg
+   [INFO FLW-0091] chain scan_in[2]: 128 flops from pcs_tx_block\[17\]_reg to pcs_tx_block\[7\]_reg
+
+.. table:: Lane at global route before repair, run 10 against run 13 (ps)
+
+   ============= ============== ==============
+   Figure        Run 10         Run 13
+   ============= ============== ==============
+   setup WNS     -40.7          -28.9
+   setup TNS     -77.6          -78.3
+   hold WNS      -31.3          -20.2
+   hold TNS      -249.8         -385.3
+   ============= ============== ==============
+
+The first global route needed 19 of its 50 extra iterations and ended
+without overflow. The repair then left one hold miss on the new first flop
+of chain 0, and the incremental route after it stopped::
+
+   final |       0 |      18 |            0 |    +0.3% | -20.226 | -20.226 | core_reset_n_reg/SI
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+``core_reset_n_reg`` registers ``core_rst_n`` at the south edge, next to
+``scan_in[0]``, so the chain's input hop is now short; why the repair could
+not delay it by 20 ps was not traced. The congestion of the incremental
+route is marginal (the first route needed 19 extra iterations at the same
+adjustments). The stage's database was not written, and the run was not
+taken further.

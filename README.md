@@ -22,7 +22,10 @@ The lane has been rebuilt from synthesis with its PCS budgets counted at
 its own pins (run 10). Its detailed route reached no router marker after 3
 hours, but the fill step that followed failed and the routed database was
 lost; fill and the route's database write are mended, and the lane must be
-routed again. The top has been placed
+routed again. A first rerun with chains that begin at their pins (run 13)
+stopped at global route, where repair left -20.2 ps of hold on the new
+first flop of chain 0 and the incremental route after it reported
+congestion. The top has been placed
 and its tree built on the lane's new models (runs 11 and 12); its timing
 meets after the tree, but global routing overflows (40,688, mostly
 horizontal on M6), because the lane's abstract blocks M2 to M6 over every
@@ -69,8 +72,10 @@ SRAM macro and on the lane's views taken after its tree, and are estimates.
   model, which launches the PCS outputs from the lanes' tx_clk pins. The
   flow uses the lane's shift-mode model there, and flat timing checks the
   real shift paths.
-- The lane's chains begin wherever the serpentine starts, so `scan_in[0]`
-  reaches its first flop over a long wire (-63.9 ps at global route, run 10).
+- In run 10 the lane's chains began wherever the serpentine started, and
+  `scan_in[0]` reached its first flop over a long wire (-63.9 ps at global
+  route). Chains now begin and end at the flops nearest their pins, which
+  is not yet through a lane route (run 13).
 - The top's scan shift simulation in Icarus runs at about 110 cycles a
   minute, about 1.7 hours for all chains.
 
