@@ -31,8 +31,14 @@ of chain 0, and the incremental route after it stopped::
    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
 
 ``core_reset_n_reg`` registers ``core_rst_n`` at the south edge, next to
-``scan_in[0]``, so the chain's input hop is now short; why the repair could
-not delay it by 20 ps was not traced. The congestion of the incremental
+``scan_in[0]``, so the chain's input hop is now short. On the database
+after the tree (placement parasitics) the hop from ``scan_in[0]`` had
++8.6 ps of setup at SS and +2.1 ps of hold at FF: the port's window of
+700 ps outside and 0 ps hold leaves the lane 148 ps at SS for its input
+buffer, the wire and the flop, and the hop itself takes about 111 ps there.
+Delaying it by the 20 ps that hold asks for at FF costs about twice that at
+SS, so the repair stops. The chain ports' split between the lane and the
+top (700 ps outside the lane) is the setting to revisit. The congestion of the incremental
 route is marginal (the first route needed 19 extra iterations at the same
 adjustments). The stage's database was not written, and the run was not
 taken further.
