@@ -206,7 +206,11 @@ them from the final databases.
 The macro's timing comes from a model with a typical view alone, and every
 figure that rests on it (the macro paths in the Liberty views included) is an
 estimate. Each Liberty view is written in a session of its own corner, from
-an SDC without a driving cell on the clock port.
+an SDC without a driving cell on the clock port. The lane's delivered views
+are those of mode ``func``. Its views of mode ``shift``, in which the PCS
+arcs refer to its ``scan_clk`` pin, serve the top's own shift timing. The
+lane's LEF keeps each routed shape as an obstruction, so that the top can
+route over the lane on free M4 and M6 tracks.
 
 9 Floorplan
 ===========

@@ -893,6 +893,10 @@ are short and the budgets hold with room to spare.
 The lane's core-clock ports are registered on both sides of the boundary, so
 each side gets half the period. The PCS ports of the top connect straight to
 the lane's pins on the die edge, and the lane's own PCS budget is the top's.
+The top has no register on ``rx_clk`` or ``tx_clk``, so its PCS budget is
+counted from the clock at its port, and the lane counts the same budget from
+the clock at its own ``rx_clk`` and ``tx_clk`` pins. The lane therefore
+delays its PCS inputs behind its own receive tree.
 
 12.3 Core clock
 ---------------
