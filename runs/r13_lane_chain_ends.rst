@@ -40,5 +40,27 @@ Delaying it by the 20 ps that hold asks for at FF costs about twice that at
 SS, so the repair stops. The chain ports' split between the lane and the
 top (700 ps outside the lane) is the setting to revisit. The congestion of the incremental
 route is marginal (the first route needed 19 extra iterations at the same
-adjustments). The stage's database was not written, and the run was not
-taken further.
+adjustments). The stage's database was not written.
+
+Run 14 repeats the global-route stage of run 13 with the repaired lane
+routed again in full (50 congestion iterations) in place of the incremental
+route. It ended without overflow in 8 minutes::
+
+   clk_core     max           5.2          0.0      9190
+   clk_core     min          -2.7         -8.4      9190
+   clk_core        5.2      4  scan_in[0] -> core_reset_n_reg/SI
+
+.. table:: Lane after global route and repair, run 10 against run 14
+
+   ================== ============== ==============
+   Figure             Run 10         Run 14
+   ================== ============== ==============
+   setup WNS / TNS    -63.9 / -63.9  +5.2 / 0.0
+   hold WNS / TNS     -0.5 / -0.5    -2.7 / -8.4
+   hold buffers       2,731 (4.89%)  2,790 (4.99%)
+   clk_core skew      74.6 ps        42.9 ps
+   clk_core insertion 261 to 336 ps  260 to 303 ps
+   ================== ============== ==============
+
+The hold misses left (-2.7 ps at worst, -8.4 ps in total) are
+for the ECO on the routed lane.

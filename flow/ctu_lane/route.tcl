@@ -40,14 +40,17 @@ if {$step eq "global"} {
   # Global-route parasitics read setup and hold a few picoseconds worse than
   # the placement estimate, so both are repaired here in func mode, before
   # the detailed router fixes the wires
+  # The lane's route needs many of its extra iterations, more than an
+  # incremental route gives the nets that repair touched (run 13: GRT-0116
+  # after 18 hold buffers), so the lane is routed again in full
   set area_before [dict get [ctu_cell_stats] area]
-  global_route -start_incremental
   repair_design
   repair_timing -setup -skip_last_gasp
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
   check_placement -verbose
-  global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_grt.incremental.rpt
+  global_route -congestion_iterations 50 \
+    -congestion_report_file $build_dir/reports/5_1_grt.repaired.rpt
   global_connect
   estimate_parasitics -global_routing
 

@@ -23,9 +23,10 @@ its own pins (run 10). Its detailed route reached no router marker after 3
 hours, but the fill step that followed failed and the routed database was
 lost; fill and the route's database write are mended, and the lane must be
 routed again. A first rerun with chains that begin at their pins (run 13)
-stopped at global route, where repair left -20.2 ps of hold on the new
-first flop of chain 0 and the incremental route after it reported
-congestion. The top has been placed
+stopped at global route, where the incremental route after repair reported
+congestion; with a full route after repair (run 14) the lane is globally
+routed without overflow at +5.2 ps setup and -2.7 ps hold, with 42.9 ps of
+clk_core skew. The top has been placed
 and its tree built on the lane's new models (runs 11 and 12); its timing
 meets after the tree, but global routing overflows (40,688, mostly
 horizontal on M6), because the lane's abstract blocks M2 to M6 over every
@@ -39,13 +40,13 @@ Every miss stands in `signoff/pending`.
 | Mutants | lane 27 of 30 and 20 of 20; top 28 of 30 (bar 26) |
 | Coverage, in CI | lane 100% of lines and branches, top 99.72% and 99.53% |
 | Murphi models (`make model`) | 6 of 6 expected outcomes |
-| Lane | rebuilt (run 10): placed at 57.67%, tree, global route without overflow, detailed route clean but lost at fill |
+| Lane | placed at 57.67%, tree, global route without overflow (run 14); run 10's detailed route was clean but lost at fill |
 | Top | placed at 2.001:1, floorplan check passes; tree and repair meet timing (run 12); global route overflows, detailed route not started |
 | `signoff run --early` | SIGNOFF PARTIAL at both levels, nothing failing, last run before the PCS budget change |
 | Whole sign-off, GDS, hand-off views | targets written (`make signoff`, `make views`), not reached |
 
-The figures below come from commit 60727eb and the runs named in
-`runs/README.rst`. Figures at the top rest on the typical-only model of the
+The figures below come from the runs named in `runs/README.rst`: runs 11
+and 12 at commit 60727eb, and run 14 at the commit that records it. Figures at the top rest on the typical-only model of the
 SRAM macro and on the lane's views taken after its tree, and are estimates.
 
 ### Placed outlines
@@ -74,8 +75,9 @@ SRAM macro and on the lane's views taken after its tree, and are estimates.
   real shift paths.
 - In run 10 the lane's chains began wherever the serpentine started, and
   `scan_in[0]` reached its first flop over a long wire (-63.9 ps at global
-  route). Chains now begin and end at the flops nearest their pins, which
-  is not yet through a lane route (run 13).
+  route). Chains now begin and end at the flops nearest their pins. The hop
+  from `scan_in[0]` still sits in a window of 148 ps at SS that the chain
+  ports' budget leaves the lane (+5.2 ps in run 14).
 - The top's scan shift simulation in Icarus runs at about 110 cycles a
   minute, about 1.7 hours for all chains.
 
@@ -83,17 +85,17 @@ SRAM macro and on the lane's views taken after its tree, and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk_core period | 888 ps | top +0.5 ps after tree and repair at SS (placement parasitics); lane -63.9 ps at global route (one chain input) | 12, 10 |
+| clk_core period | 888 ps | top +0.5 ps after tree and repair at SS (placement parasitics); lane +5.2 ps at global route | 12, 14 |
 | throughput, `bench_cycles_per_cell` | at most 4.0 | 4.000 | bench `test=workload` |
-| lane size | 24,000 cells planned | 20,042 synthesized, 23,477 at global route | 1, 10 |
+| lane size | 24,000 cells planned | 20,042 synthesized, about 23,500 at global route | 1, 14 |
 | top own size | 16,000 cells planned | about 33,500 synthesized, 39,739 placed | 11 |
 | lane utilization, placed | 58% | 57.67% | 10 |
 | lane outline | 2:1 | 114.480 x 57.240 um, 2.000:1 | 10 |
 | top outline | 2:1 | 458.784 x 229.230 um, 2.001:1 | 11 |
 | top channels | at most 12 um | 11.97 um | 11 |
 | clk_core insertion, both levels | at most 600 ps | 495 to 604 ps at SS, top groups with the lane's model, placement parasitics | 11 |
-| clk_core skew, both levels | at most 100 ps | lane 74.6 ps at global route; flat not measured | 10 |
-| hold buffers | 8% lane, 10% top | lane 4.89% at global route; top 4.55% after its tree's shift repair | 10, 12 |
+| clk_core skew, both levels | at most 100 ps | lane 42.9 ps at global route; flat not measured | 14 |
+| hold buffers | 8% lane, 10% top | lane 4.99% at global route; top 4.55% after its tree's shift repair | 14, 12 |
 | SLVT cells | at most 25% | lane 5.43%, top 2.81% | 10, 12 |
 | static IR drop | 1% lane, 2% top | not measured | |
 | setup and hold at SS, TT, FF, both modes, extracted | 0 ps | not measured | |
