@@ -32,4 +32,4 @@ and the strips are narrower. It stays inside the placed target of -44 ps.
 The worst paths are still the release compare in the pin channels. The
 early sign-off run on this database ended SIGNOFF PARTIAL with lock,
 placement, constrained, exceptions and sdc passing. The layout picture in
-``runs/ctu_top_place.png`` is of this run.
+The picture of this run was replaced by that of run 12.

@@ -35,16 +35,34 @@ layers and adjustments, ``global_route -congestion_iterations 3
    Total                            23 / 10 / 40688
 
 Nine tenths of the overflow in the congestion report is horizontal, and
-most of it lies between x = 240 and 400 um, over the lanes of the eastern
-columns and their channels. The cause is the lane's abstract. It is written
-with ``-bloat_occupied_layers``, so it blocks M2 to M6 over the whole lane,
-and the top's only layer above the lanes is M7, which is vertical. Every
-east-west connection must then run in the channels of at most 12 um and in
-the strips, while M7 carries 6% of its capacity. Run 9's overflow had the
-same source behind the hold buffers.
+most of it lies between x = 240 and 400 um. Split by rows of the floorplan
+it falls as listed below.
 
-The fix is an abstract of the routed lane without bloated obstructions, so
-that the top can use the free M4 and M6 tracks over the lanes (the lane
-used 57% of M4 and 35% of M6 in run 10), or a lane routed on M2 to M5 with
-M6 left to its straps and to the top. Either needs the routed lane first.
-Detailed routing of the top was not started.
+.. table:: Overflow of the diagnostic route by floorplan row
+
+   ========================================== =========== =========
+   Rows                                       Horizontal  Vertical
+   ========================================== =========== =========
+   macro row (y = 62 to 146 um)               10,179      9
+   strips between macros and lanes            3,408       831
+   north lanes                                960         562
+   south lanes                                1,382       508
+   ========================================== =========== =========
+
+The macro row is the cause. The sixteen macros stand 84 um tall across
+about 60% of the die's width, and their abstracts block M1 to M4, so M6 is
+the only horizontal layer across them. East-west connections to the
+macros' pin channels and the east logic then crowd M6 and the strips, while
+M7, which is vertical, carries 6% of its capacity. The lanes' abstract,
+written with ``-bloat_occupied_layers``, blocks M2 to M6 over every lane
+and adds the smaller share over the lane rows.
+
+The lane's abstract now keeps each routed shape, which frees tracks over
+the lane rows. The macro row needs horizontal room of its own: gaps in the
+row at a few columns, or fewer east-west nets across it, is the change to
+judge at global placement next. Detailed routing of the top was not started.
+
+``runs/ctu_top_place.png`` is of this run's placement, drawn by
+``flow/ctu_top/picture.py`` from the placed database and the lane's
+abstract: lanes in blue, macros in red, standard cells in green and
+supply straps in grey.

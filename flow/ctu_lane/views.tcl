@@ -25,7 +25,8 @@ if {[string match 6_* $::env(VIEW_SOURCE)]} {
 
 # The abstract keeps each routed shape as its own obstruction, so that the
 # top can use the free M4 and M6 tracks over the lanes (run 12: with every
-# used layer blocked whole, the top overflowed by 40,688 on M6). The top's
+# used layer blocked whole, a sixth of the top's overflow lay over the lane
+# rows). The top's
 # flow times its shift mode with the shift-mode model, in which the transmit
 # and receive arcs refer to the lane's scan_clk pin.
 file mkdir $build_dir/views

@@ -12,7 +12,7 @@ probe cells and slews the offset by at most a configured step per update.
 The block is built in ASAP7 at 1.125 GHz as two levels: the lane partition
 `ctu_lane`, hardened once and placed eight times, and the top `ctu_top`.
 
-![Placed top level](runs/ctu_top_place.png)
+![Placed top level, run 12](runs/ctu_top_place.png)
 
 ## Status
 
@@ -29,8 +29,9 @@ routed without overflow at +5.2 ps setup and -2.7 ps hold, with 42.9 ps of
 clk_core skew. The top has been placed
 and its tree built on the lane's new models (runs 11 and 12); its timing
 meets after the tree, but global routing overflows (40,688, mostly
-horizontal on M6), because the lane's abstract blocks M2 to M6 over every
-lane (run 12). No level has been through a whole `signoff run` yet.
+horizontal on M6), two thirds of it in the macro row, where the macros
+block M1 to M4 and leave M6 as the only horizontal layer across 60% of the
+die's width (run 12). No level has been through a whole `signoff run` yet.
 Every miss stands in `signoff/pending`.
 
 | Item | State |
