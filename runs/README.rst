@@ -27,6 +27,7 @@ its record says otherwise. A dash means the stage did not produce the figure.
    12   ctu_top  global route       +0.5      0.0       -0.2     40,688    -     7,474       r12_top_grt_m6.rst
    13   ctu_lane global route       -28.9     -78.3     -20.2    0         -     4,059       r13_lane_chain_ends.rst
    14   ctu_lane global route       +5.2      0.0       -2.7     0         -     4,076       r13_lane_chain_ends.rst
+   15   ctu_lane detailed route     -         -         -        0         2,230 4,076       r13_lane_chain_ends.rst
    ==== ======== ================== ========= ========= ======== ========= ===== =========== ========================
 
 Run 8 was stopped in the sixth iteration of detailed routing; its DRC
@@ -39,7 +40,8 @@ run 12's timing after the tree's shift repair, with placement parasitics;
 run 12's overflow is from a diagnostic route of three congestion iterations.
 Run 13's figures are from global route before repair; its incremental route
 after repair stopped with congestion. Run 14 is run 13's global-route stage
-with a full route after repair.
+with a full route after repair, and run 15 its detailed route, stopped in
+the fourth iteration (router markers in the DRC column).
 
 The top's area counts its own cells only; the eight lanes and sixteen macros
 are placed as blocks.

@@ -64,3 +64,8 @@ route. It ended without overflow in 8 minutes::
 
 The hold misses left (-2.7 ps at worst, -8.4 ps in total) are
 for the ECO on the routed lane.
+
+Run 15, the detailed route of run 14, followed run 10's course (12,952
+markers after the first iteration, then 2,663 and 2,230) and was stopped in
+its fourth iteration after 65 minutes, because a three-hour route could not
+end before the session's runs were stopped. No routed database exists.

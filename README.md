@@ -26,7 +26,8 @@ routed again. A first rerun with chains that begin at their pins (run 13)
 stopped at global route, where the incremental route after repair reported
 congestion; with a full route after repair (run 14) the lane is globally
 routed without overflow at +5.2 ps setup and -2.7 ps hold, with 42.9 ps of
-clk_core skew. The top has been placed
+clk_core skew. Its detailed route (run 15) was stopped in its fourth
+iteration; a lane route takes about three hours on eight threads. The top has been placed
 and its tree built on the lane's new models (runs 11 and 12); its timing
 meets after the tree, but global routing overflows (40,688, mostly
 horizontal on M6), two thirds of it in the macro row, where the macros
