@@ -200,9 +200,9 @@ top-early: top-place
 	$(SIGNOFF) signoff/ctu_top.toml --early $(TOP)/3_place.odb --out build/signoff/ctu_top.early
 
 TOP_VIEWS       := $(foreach corner,SS FF,$(LANE)/views/ctu_lane_$(corner).lib $(LANE)/views/ctu_lane_$(corner)_shift.lib)
-TOP_CLOCK_FLOW  := $(TOP_BASE) flow/ctu_top/corners.tcl flow/ctu_top/clock.tcl
+TOP_CLOCK_FLOW  := $(TOP_BASE) flow/ctu_top/clock.tcl
 TOP_ROUTE_FLOW  := $(TOP_BASE) flow/ctu_top/route.tcl
-TOP_ECO_FLOW    := $(TOP_BASE) flow/ctu_top/corners.tcl flow/eco.tcl
+TOP_ECO_FLOW    := $(TOP_BASE) flow/eco.tcl
 
 .PHONY: top-cts top-grt top-route top-final
 

@@ -6,18 +6,10 @@
 source flow/$::env(ECO_LEVEL)/setup.tcl
 
 # The top reads its lanes' views of each mode with the kit's libraries
-if {$::env(ECO_LEVEL) eq "ctu_top"} {
-  source flow/ctu_top/corners.tcl
-}
 proc read_mode {mode} {
-  global sdc_file shift_sdc macros
-  if {$::env(ECO_LEVEL) ne "ctu_top"} {
-    ctu_read_corners [dict get [list func $sdc_file shift $shift_sdc] $mode] $macros
-  } elseif {$mode eq "func"} {
-    ctu_read_level_corners $sdc_file
-  } else {
-    ctu_read_shift_corners
-  }
+  global sdc_file shift_sdc macros block_views
+  set views [expr {[info exists block_views] ? [dict get $block_views $mode] : {}}]
+  ctu_read_corners [dict get [list func $sdc_file shift $shift_sdc] $mode] $macros $views
 }
 
 set mode $::env(ECO_MODE)

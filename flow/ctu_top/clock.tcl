@@ -4,7 +4,6 @@
 # ============================================================================
 
 source flow/ctu_top/setup.tcl
-source flow/ctu_top/corners.tcl
 
 set step $::env(CLOCK_STEP)
 
@@ -527,15 +526,15 @@ set ::clock_tree_built 1
 switch $step {
   func {
     read_db $build_dir/4_1_tree.odb
-    ctu_read_level_corners $sdc_file
+    ctu_read_corners $sdc_file $macros [dict get $block_views func]
   }
   shift {
     read_db $build_dir/4_2_func.odb
-    ctu_read_shift_corners
+    ctu_read_corners $shift_sdc $macros [dict get $block_views shift]
   }
   report {
     read_db $build_dir/4_cts.odb
-    ctu_read_level_corners $sdc_file
+    ctu_read_corners $sdc_file $macros [dict get $block_views func]
   }
 }
 ctu_set_rc

@@ -13,7 +13,7 @@ if {$step eq "global"} {
 } else {
   read_db $build_dir/5_1_grt.odb
 }
-ctu_read_level_corners $sdc_file
+ctu_read_corners $sdc_file $macros [dict get $block_views func]
 ctu_set_rc
 set_wire_rc -clock -layer $clock_wire
 set_dont_use $kit_dont_use

@@ -220,20 +220,11 @@ set scan_stitched 1
 # Corners
 # ----------------------------------------------------------------------------
 
-# Slow and fast corners, each with the lane's view of that corner
-proc ctu_read_level_corners {sdc} {
-  global macros lane_views lane_master
-  suppress_message STA 1212
-  suppress_message STA 1111
-  define_corners SS FF
-  foreach corner {SS FF} {
-    foreach file [kit_libs $corner] {
-      read_liberty -corner $corner $file
-    }
-    foreach macro $macros {
-      read_liberty -corner $corner [kit_macro_lib $macro]
-    }
-    read_liberty -corner $corner $lane_views/${lane_master}_$corner.lib
-  }
-  ctu_read_sdc $sdc
-}
+# The lanes' views of each mode. The func models launch pcs_tx_block from
+# the lanes' tx_clk pins, which in shift mode carry the tester's scan_clk
+# straight from the ports, while the lanes clock those registers from their
+# scan_clk pins. The shift-mode models refer the arcs to scan_clk, so the
+# top's shift repair sees the lanes' real launch edges.
+set block_views [dict create \
+  func  [list $lane_views/${lane_master}_%s.lib] \
+  shift [list $lane_views/${lane_master}_%s_shift.lib]]

@@ -95,7 +95,9 @@ proc ctu_feedthrough_nets {} {
 # One mode at the slow and the fast corner, for the repairs after the
 # clock tree. Modes are repaired one session at a time, because this
 # OpenROAD mixes the clocks of two modes read into one session.
-proc ctu_read_corners {sdc macros} {
+# block_views holds a Liberty file name for each hardened block, with %s
+# where the corner goes
+proc ctu_read_corners {sdc macros {block_views {}}} {
   suppress_message STA 1212
   # The kit's two SIMPLE_RVT_FF views differ in a few unused xp cells
   suppress_message STA 1111
@@ -106,6 +108,9 @@ proc ctu_read_corners {sdc macros} {
     }
     foreach macro $macros {
       read_liberty -corner $corner [kit_macro_lib $macro]
+    }
+    foreach view $block_views {
+      read_liberty -corner $corner [format $view $corner]
     }
   }
   ctu_read_sdc $sdc
