@@ -126,7 +126,8 @@ lane-final: $(LANE)/6_final.gds.stamp
 
 $(LANE)/5_1_grt.stamp: $(LANE)/4_cts.stamp FORCE
 	$(call stage,$(LANE)/4_cts.odb $(LANE_ROUTE_FLOW) $(LANE_SDC),,\
-	  ROUTE_STEP=global $(OPENROAD) flow/ctu_lane/route.tcl 2>&1 | tee $(LANE)/logs/5_1_grt.log > /dev/null)
+	  ROUTE_STEP=global $(OPENROAD) flow/ctu_lane/route.tcl 2>&1 | tee $(LANE)/logs/5_1_grt.log > /dev/null; \
+	  ROUTE_STEP=shift $(OPENROAD) flow/ctu_lane/route.tcl 2>&1 | tee $(LANE)/logs/5_1_grt_shift.log > /dev/null)
 
 $(LANE)/5_2_route.stamp: $(LANE)/5_1_grt.stamp FORCE
 	$(call stage,$(LANE)/5_1_grt.odb $(LANE_ROUTE_FLOW) $(LANE_SDC),,\

@@ -8,12 +8,19 @@ source flow/ctu_lane/setup.tcl
 set step $::env(ROUTE_STEP)
 set ::clock_tree_built 1
 
-if {$step eq "global"} {
-  read_db $build_dir/4_cts.odb
-} else {
-  read_db $build_dir/5_1_grt.odb
+# Worst slack over every path group, the crossings' set_max_delay paths
+# included, which the stage report lists by clock only
+proc report_worst_slack_all {stage} {
+  puts [format "%s: worst setup %.1f ps, worst hold %.1f ps over all path groups" $stage \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
-ctu_read_corners $sdc_file $macros
+
+switch $step {
+  global { read_db $build_dir/4_cts.odb }
+  shift  { read_db $build_dir/5_1_grt_func.odb }
+  detail { read_db $build_dir/5_1_grt.odb }
+}
+ctu_read_corners [expr {$step eq "shift" ? $shift_sdc : $sdc_file}] $macros
 ctu_set_rc
 set_wire_rc -clock -layer $clock_wire
 set_dont_use $kit_dont_use
@@ -44,9 +51,9 @@ if {$step eq "global"} {
   # incremental route gives the nets that repair touched (run 13: GRT-0116
   # after 18 hold buffers), so the lane is routed again in full
   set area_before [dict get [ctu_cell_stats] area]
-  repair_design
-  repair_timing -setup -skip_last_gasp
-  repair_timing -hold -hold_margin $hold_margin
+  repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
+  repair_timing -setup -setup_margin $grt_setup_margin -skip_last_gasp
+  repair_timing -hold -hold_margin $grt_hold_margin
   detailed_placement
   check_placement -verbose
   global_route -congestion_iterations 50 \
@@ -55,9 +62,48 @@ if {$step eq "global"} {
   estimate_parasitics -global_routing
 
   ctu_report_stage $build_dir 5_1_grt
+  report_worst_slack_all 5_1_grt
   ctu_report_hold_buffers $build_dir 5_1_grt $area_before
-  write_db $build_dir/5_1_grt.odb
+  write_db $build_dir/5_1_grt_func.odb
   ctu_report_clock_tree $build_dir 5_1_grt
+  exit
+}
+
+if {$step eq "shift"} {
+
+  # --------------------------------------------------------------------------
+  # Shift-mode hold on routed wires
+  # --------------------------------------------------------------------------
+
+  # The chains' hops and the scan ports were last repaired after the tree,
+  # on placement parasitics, and run 18 missed shift hold by 31.2 ps at
+  # sign-off. They are repaired again here on global-route parasitics, and
+  # the lane is routed again in full if a buffer went in.
+  foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  # This route only gives the repair its parasitics. The same database
+  # that routed clean in the functional session met GRT-0116 here when the
+  # route was held to no overflow, so the route that counts is the one after
+  # the repair.
+  global_route -congestion_iterations 50 -allow_congestion
+  estimate_parasitics -global_routing
+  ctu_report_stage $build_dir 5_1_grt_shift_before
+  set area_before [dict get [ctu_cell_stats] area]
+  set cells_before [dict get [ctu_cell_stats] cells]
+  repair_timing -hold -hold_margin $grt_shift_hold_margin
+  if {[dict get [ctu_cell_stats] cells] != $cells_before} {
+    detailed_placement
+    check_placement -verbose
+    global_route -congestion_iterations 50 \
+      -congestion_report_file $build_dir/reports/5_1_grt.shift.rpt
+    global_connect
+    estimate_parasitics -global_routing
+  }
+  ctu_report_stage $build_dir 5_1_grt_shift
+  report_worst_slack_all 5_1_grt_shift
+  ctu_report_hold_buffers $build_dir 5_1_grt_shift $area_before
+  write_db $build_dir/5_1_grt.odb
   exit
 }
 

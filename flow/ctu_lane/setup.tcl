@@ -141,6 +141,19 @@ foreach vt $kit_vt_list {
   }
 }
 
+# Repair at global route works to margins, because the routed database
+# cannot yet be repaired (the ECO's detailed route does not converge, run
+# 18). Run 18's extracted sign-off run read, against its global route: a
+# crossing into tx_clk 10.7 ps short (a set_max_delay path), hold at FF
+# 5.3 ps short, shift hold on the receive chain's first hop 31.2 ps short
+# (shift mode was not repaired after the tree), and one 31-pin net at
+# 425 ps of slew against 320.
+set grt_setup_margin       20
+set grt_hold_margin        8
+set grt_shift_hold_margin  15
+set grt_slew_margin        30
+set grt_cap_margin         20
+
 # A routed ECO repairs hold to the margin of the tree stage
 set eco_hold_margin $hold_margin
 

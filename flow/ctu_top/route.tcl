@@ -19,6 +19,15 @@ set_wire_rc -clock -layer $clock_wire
 set_dont_use $kit_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Repair at global route works to margins, because the routed database
+# cannot yet be repaired (the ECO's detailed route did not converge on the
+# lane, run 18). The lane's hold there moved by about 20 ps between global
+# route and extraction.
+set grt_setup_margin 10
+set grt_hold_margin  10
+set grt_slew_margin  20
+set grt_cap_margin   20
+
 if {$step eq "global"} {
 
   # --------------------------------------------------------------------------
@@ -54,9 +63,9 @@ if {$step eq "global"} {
 
   set area_before [dict get [ctu_cell_stats] area]
   global_route -start_incremental
-  repair_design
-  repair_timing -setup -skip_last_gasp
-  repair_timing -hold -hold_margin $hold_margin
+  repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
+  repair_timing -setup -setup_margin $grt_setup_margin -skip_last_gasp
+  repair_timing -hold -hold_margin $grt_hold_margin
   detailed_placement
   check_placement -verbose
   global_route -end_incremental -allow_congestion \
@@ -65,6 +74,8 @@ if {$step eq "global"} {
   estimate_parasitics -global_routing
 
   ctu_report_stage $build_dir 5_1_grt
+  puts [format "5_1_grt: worst setup %.1f ps, worst hold %.1f ps over all path groups" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
   ctu_report_hold_buffers $build_dir 5_1_grt $area_before
   write_db $build_dir/5_1_grt.odb
   ctu_report_clock_tree $build_dir 5_1_grt

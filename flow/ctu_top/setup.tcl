@@ -191,9 +191,11 @@ set hold_margin 5
 # Routing
 # ----------------------------------------------------------------------------
 
-# M2 and M3 are reserved more than the layers above, as in the lane, so
-# that the router's longer connections climb to M4-M7
-set route_adjustments {M2 0.50 M3 0.35 M4 0.15 M5 0.10 M6 0.10 M7 0.10}
+# The top's own cells fill under a quarter of its free core, so M2 and M3
+# are reserved less than in the lane. With the lane's reserves, a
+# diagnostic route of run 26's placement overflowed by 2,715, with these
+# by 170, most of it in the north strip under lane 2's egress pins.
+set route_adjustments {M2 0.15 M3 0.15 M4 0.05 M5 0.05 M6 0.00 M7 0.00}
 # Fill and decap cells of every threshold, since the filler placer matches
 # each gap's implant to its neighbours (DPL-0050 with LVT fill alone)
 set fill_cells {}
