@@ -8,10 +8,10 @@ source flow/ctu_top/setup.tcl
 set step $::env(ROUTE_STEP)
 set ::clock_tree_built 1
 
-if {$step eq "global"} {
-  read_db $build_dir/4_cts.odb
-} else {
-  read_db $build_dir/5_1_grt.odb
+switch $step {
+  global { read_db $build_dir/4_cts.odb }
+  repair { read_db $build_dir/5_1_grt.odb }
+  detail { read_db $build_dir/5_1_grt_repair.odb }
 }
 ctu_read_corners $sdc_file $macros [dict get $block_views func]
 ctu_set_rc
@@ -82,6 +82,53 @@ if {$step eq "global"} {
   if {$overflow > 0} {
     utl::error FLW 81 "global route overflow $overflow: no detailed route"
   }
+  exit
+}
+
+proc report_worst {stage} {
+  puts [format "%s: worst setup %.1f ps, worst hold %.1f ps over all path groups" $stage \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+
+# ----------------------------------------------------------------------------
+# Second repair on routed wires
+# ----------------------------------------------------------------------------
+
+# Run 33's repair at global route met setup by its own figures, but its
+# buffering left nets of up to 57 fF and 500 ps of slew, and read again
+# after a full route setup was -91.3 ps (TNS -1,491 ps) and hold -34.3 ps.
+# The electrical and setup repair is therefore run a second time on a fresh
+# route. The scan enable tree is freed from case analysis for repair_design,
+# which otherwise leaves its 87 SE pins over the slew limit. Hold is not
+# repaired here: each full route detours different nets, and a hold repair
+# followed by a full route went from +8.4 ps to -49.5 ps of hold and from
+# -203.0 ps to -94.8 ps of setup (run 34), so the detailed route follows
+# these incremental guides.
+if {$step eq "repair"} {
+  foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -congestion_iterations 50 -allow_congestion
+  estimate_parasitics -global_routing
+  ctu_report_stage $build_dir 5_1_grt_repair_before
+  report_worst 5_1_grt_repair_before
+
+  set area_before [dict get [ctu_cell_stats] area]
+  global_route -start_incremental
+  unset_case_analysis [get_ports {scan_mode scan_en}]
+  repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
+  set_case_analysis 0 [get_ports {scan_mode scan_en}]
+  repair_timing -setup -setup_margin $grt_setup_margin -skip_last_gasp
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -allow_congestion
+  global_connect
+  estimate_parasitics -global_routing
+
+  ctu_report_stage $build_dir 5_1_grt_repair
+  report_worst 5_1_grt_repair
+  ctu_report_hold_buffers $build_dir 5_1_grt_repair $area_before
+  write_db $build_dir/5_1_grt_repair.odb
   exit
 }
 
