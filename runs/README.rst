@@ -41,6 +41,15 @@ its record says otherwise. A dash means the stage did not produce the figure.
    26   ctu_top  clock tree         +0.1      0.0       +5.0     -         -     7,449       r23_top_flow.rst
    27   ctu_top  global route       +2.6      0.0       -        2,715     -     6,657       r19_top_east_west.rst
    28   ctu_top  global route       -26.1     -30.6     -        5,706     -     -           r19_top_east_west.rst
+   29   ctu_top  global route       -         -         -        1,092     -     -           r29_top_global_route.rst
+   30   ctu_top  global route       -         -         -        170       -     -           r29_top_global_route.rst
+   31   ctu_lane global route       +11.6     0.0       -15.6    0         -     -           r31_lane_margins.rst
+   32   ctu_lane global route       +16.3     0.0       -19.9    0         -     4,112       r31_lane_margins.rst
+   33   ctu_top  global route       -94.6     -654.2    -39.3    0         -     7,845       r29_top_global_route.rst
+   34   ctu_top  global route       -94.8     -1,562.8  -49.5    -         -     -           r29_top_global_route.rst
+   35   ctu_top  global route       -13.1     -19.2     -34.3    0         -     7,871       r29_top_global_route.rst
+   36   ctu_top  global route       -7.8      -8.0      -11.4    -         -     -           r29_top_global_route.rst
+   37   ctu_top  global route       +12.8     0.0       +10.0    0         -     7,881       r29_top_global_route.rst
    ==== ======== ================== ========= ========= ======== ========= ===== =========== ========================
 
 Run 8 was stopped in the sixth iteration of detailed routing; its DRC
@@ -61,6 +70,15 @@ placement. Run 18's figures are from the sign-off command on the routed
 lane (extracted, worst of SS, TT and FF in both modes), and its DRC column
 is the command's count. Runs 19 to 22, 24, 25, 27 and 28 are diagnostic
 global routes on the routed lane's abstract, timed at placement.
+
+Runs 29 and 30 are diagnostic routes like run 27, with other layer
+reserves. Runs 31 and 32 report the lane's global route after repair (run
+32's detailed route was stopped). Run 33's figures are after its repair at
+global route, run 34's after its last full route, run 35's on its
+incremental guides after the second repair, run 36's on a full route with
+critical nets first and resistance-aware layers (its other probe, without
+them, read -230.1 ps), and run 37's after the second repair on such a
+route; runs 34 and 36 were probes in a scratch folder.
 
 The top's area counts its own cells only; the eight lanes and sixteen macros
 are placed as blocks.

@@ -94,21 +94,34 @@ proc report_worst {stage} {
 # Second repair on routed wires
 # ----------------------------------------------------------------------------
 
-# Run 33's repair at global route met setup by its own figures, but its
-# buffering left nets of up to 57 fF and 500 ps of slew, and read again
-# after a full route setup was -91.3 ps (TNS -1,491 ps) and hold -34.3 ps.
-# The electrical and setup repair is therefore run a second time on a fresh
-# route. The scan enable tree is freed from case analysis for repair_design,
-# which otherwise leaves its 87 SE pins over the slew limit. Hold is not
-# repaired here: each full route detours different nets, and a hold repair
-# followed by a full route went from +8.4 ps to -49.5 ps of hold and from
-# -203.0 ps to -94.8 ps of setup (run 34), so the detailed route follows
-# these incremental guides.
+# Run 33's repair at global route met setup by its own figures, but read
+# again after a full route setup was -91.3 ps (TNS -1,491 ps) and hold
+# -34.3 ps, and every further full route detoured other long nets (run 34:
+# from -13.1 ps to -203.0 ps of setup on the same database). Routed with
+# critical nets first and resistance-aware layer choice, the same database
+# read -7.8 ps and -11.4 ps (run 36), so the top is routed again that way
+# and repaired once more on it. The scan enable tree is freed from case
+# analysis for repair_design, which otherwise leaves its 87 SE pins over
+# the slew limit.
 if {$step eq "repair"} {
   foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }
-  global_route -congestion_iterations 50 -allow_congestion
+  estimate_parasitics -placement
+  utl::teeStringBegin
+  global_route -congestion_iterations 50 -allow_congestion -verbose \
+    -critical_nets_percentage 10 -resistance_aware \
+    -congestion_report_file $build_dir/reports/5_1_grt_repair.congestion.rpt
+  set log [utl::teeStringEnd]
+  set overflow ""
+  foreach line [split $log "\n"] {
+    if {[regexp {^Total\s+\d+\s+\d+\s+\S+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> total]} {
+      set overflow $total
+    }
+  }
+  if {$overflow eq ""} {
+    utl::error FLW 82 "no usage table in the global router's log"
+  }
   estimate_parasitics -global_routing
   ctu_report_stage $build_dir 5_1_grt_repair_before
   report_worst 5_1_grt_repair_before
@@ -119,6 +132,7 @@ if {$step eq "repair"} {
   repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
   set_case_analysis 0 [get_ports {scan_mode scan_en}]
   repair_timing -setup -setup_margin $grt_setup_margin -skip_last_gasp
+  repair_timing -hold -hold_margin $grt_hold_margin
   detailed_placement
   check_placement -verbose
   global_route -end_incremental -allow_congestion
@@ -129,6 +143,10 @@ if {$step eq "repair"} {
   report_worst 5_1_grt_repair
   ctu_report_hold_buffers $build_dir 5_1_grt_repair $area_before
   write_db $build_dir/5_1_grt_repair.odb
+  ctu_report_clock_tree $build_dir 5_1_grt_repair
+  if {$overflow > 0} {
+    utl::error FLW 83 "global route overflow $overflow: no detailed route"
+  }
   exit
 }
 
