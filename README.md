@@ -25,24 +25,23 @@ and the command passes its DRC, LVS (metal traced to the cells' pins),
 routing, antenna, power grid, IR drop (0.26% against 1%), equivalence,
 gate-level simulation, crossings and mutant checks. Three items stay open:
 slack (func setup -10.7 ps at SS, shift hold -31.2 ps at SS, -20.1 ps at
-FF), slew (31 pins over 0.32 ns at SS) and the run record. The ECO stage's
-repair met hold, but its detailed route did not converge, so the ECO now
-passes the routed database on unchanged.
+FF), slew (31 pins over 0.32 ns at SS) and the run record. The ECO stage
+passes the routed database on unchanged, because its detailed route did
+not converge. The lane's global-route stage now repairs to margins and
+repairs shift hold on routed wires (runs 31 and 32: shift hold +7.3 ps,
+5.68% hold buffers), but that flow has not yet been routed in detail.
 
-The top is not yet routed. Its global route overflowed because M6 is the
-only horizontal layer over the macro row and the routed lanes leave little
-room above them. The M6 straps now stop at the macros, the pin channel
-registers are fixed at their macro pins, and the ingress merge is ordered by
-column, which took a diagnostic global route from 13,433 to 2,876 overflow
-(runs 19 to 22). The top's own flow on these changes (run 23) placed at
-+5.5 ps and built its tree, but its global route was stopped after 24 of
-its 50 extra congestion iterations in 80 minutes, once it was found that
-the lane's timing views had been written without wire parasitics. The
-views were rebuilt and the top's flow started again: run 26 placed at
-+2.6 ps and built its tree to a 559.0 ps balance target with 4.63% hold
-buffers, and its global route had started when this was written. Neither level
-has reached flat timing, and the top has no GDS. Every miss stands in
-`signoff/pending`.
+The top's global route now ends without overflow. Reserving less of M2
+and M3 than the lane does took a diagnostic route from 2,715 to 170
+overflow (runs 27 to 30), and the flow's route to none (run 33). Timing on
+routed wires then depended on which long nets the router detoured, until
+the top was routed again with critical nets first and resistance-aware
+layers and repaired on that route (run 37): setup +12.8 ps and hold
++10.0 ps at SS and FF on global-route parasitics, latest clk_core register
+at 577.4 ps, 7.44% hold buffers. Its detailed route was running when this
+was written, and began from 30,762 router markers. The top has no GDS and
+no sign-off run yet, and neither level has reached flat timing. Every miss
+stands in `signoff/pending`.
 
 | Item | State |
 |---|---|
@@ -52,29 +51,29 @@ has reached flat timing, and the top has no GDS. Every miss stands in
 | Coverage, in CI | lane 100% of lines and branches, top 99.72% and 99.53% |
 | Murphi models (`make model`) | 6 of 6 expected outcomes |
 | Lane | routed, GDS written, whole `signoff run`: slack, slew and record open (run 18) |
-| Top | placed at 2.001:1 and tree built (run 26); diagnostic global route 2,876 overflow (run 22); the flow's global route not finished, detailed route not started |
+| Top | placed at 2.001:1, tree built, global route clean with timing met on its parasitics (run 37); detailed route running |
 | `signoff run --early` | SIGNOFF PARTIAL at both levels, nothing failing, last run before the PCS budget change |
-| Own checks | lane floorplan, hold tally, SLVT share and scan shift pass on the routed lane; the checks across both levels wait for the top |
+| Own checks | lane floorplan, hold tally, SLVT share and scan shift pass on the routed lane; the top's scan shift passes in Verilator on the placed top; the checks across both levels wait for the top |
 | Hand-off views | target written (`make views`), not run on final data |
 
 Open work, in order:
 
-1. The top's global route: the diagnostic route leaves 2,715 overflow
-   (run 27), mostly over columns 2 and 3, and the flow's fifty congestion
-   iterations take one to five minutes each. Then its detailed route, ECO,
-   GDS and sign-off run.
+1. The top's detailed route, ECO, GDS and sign-off run, then flat timing,
+   the flat clock tree, the IR-drop sum, and the reset and scan
+   simulations on both final netlists.
 2. The lane's last misses (setup -10.7 ps, hold -5.3 ps at FF and -31.2 ps
-   in shift, 31 slew pins): a post-route repair whose route converges, or
-   repair at global route to margins taken from the now matching
-   extraction.
-3. Flat timing and the flat clock tree, the IR-drop sum, the reset and scan
-   simulations on both final netlists (the top's scan run needs a faster
-   simulator than Icarus), and the hand-off views.
+   in shift, 31 slew pins): the lane flow with the new margins routed in
+   detail, or a post-route ECO whose route converges.
+3. The top's first global-route stage routed resistance-aware as well, and
+   leaf nets of the tree kept off the macros, where the router detours
+   them (run 34: one leaf net's wire delay grew from 41 to 76 ps).
+4. The hand-off views.
 
 The figures below come from the runs named in `runs/README.rst`: run 18 at
 commit dfc68d0 (its sign-off figures) and 25e7f86 (its stage reports), runs
-19 to 22 at commit bd25d73, and run 26 at commit a59e04e. Figures at the top rest
-on the typical-only model of the SRAM macro and are estimates.
+19 to 22 at commit bd25d73, run 26 at commit a59e04e, runs 31 and 32 at
+22609b2, and run 37 at 3d387f8. Figures at the top rest on the
+typical-only model of the SRAM macro and are estimates.
 
 ### Placed outlines
 
@@ -105,8 +104,12 @@ on the typical-only model of the SRAM macro and are estimates.
   route). Chains now begin and end at the flops nearest their pins. The hop
   from `scan_in[0]` still sits in a window of 148 ps at SS that the chain
   ports' budget leaves the lane (+5.2 ps in run 14).
-- The top's scan shift simulation in Icarus ran past its three-hour limit on
-  run 12's placed top and failed there; it has not yet passed on the top.
+- The top's scan shift runs in Verilator, which has two states, so an
+  unknown value on a top chain reads as 0 or 1 there. It has passed on the
+  placed top only.
+- Each full global route of the top detours other long nets, and timing on
+  one route said little about the next (run 34). The resistance-aware route
+  of run 37 held, but its figures are still global-route estimates.
 - The post-route ECO's detailed route does not converge on a routed level
   (run 18), so the last hold and slew misses cannot yet be repaired after
   routing. The lane's hold moved by about 20 ps between global route and
@@ -117,24 +120,25 @@ on the typical-only model of the SRAM macro and are estimates.
   without wire in the timing (extract_parasitics does not annotate the
   corners by itself), so the lane's timing models, the ECO's timing and the
   stage reports after routing were read without wire parasitics. The lane's
-  views and the top's run 23 rest on such models; both are to be rebuilt.
+  views were written again with wires before run 26, and run 23 rested on
+  the old ones.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk_core period | 888 ps | lane -10.7 ps at SS, extracted, sign-off run; top +0.1 ps after its tree and repair, placement parasitics | 18, 26 |
+| clk_core period | 888 ps | lane -10.7 ps at SS, extracted, sign-off run; top +12.8 ps after its repair at global route, global-route parasitics | 18, 37 |
 | throughput, `bench_cycles_per_cell` | at most 4.0 | 4.000 | bench `test=workload` |
 | lane size | 24,000 cells planned | 19,963 synthesized, 23,536 placed and routed | 18 |
-| top own size | 16,000 cells planned | about 33,900 synthesized, 39,710 placed, 47,142 after the tree | 26 |
+| top own size | 16,000 cells planned | about 33,900 synthesized, 39,710 placed, 47,140 after the tree, 51,579 after repair at global route | 26, 37 |
 | lane utilization, placed | 58% | 57.67% | 10 |
 | lane outline | 2:1 | 114.480 x 57.240 um, 2.000:1 | 10 |
 | top outline | 2:1 | 458.784 x 229.230 um, 2.001:1 | 11 |
 | top channels | at most 12 um | 11.97 um | 11 |
-| clk_core insertion, both levels | at most 600 ps | top groups 528.8 to 593.9 ps at SS with the lane's model, placement parasitics; flat not measured | 26 |
+| clk_core insertion, both levels | at most 600 ps | top registers up to 577.4 ps at SS with the lane's model, global-route parasitics; flat not measured | 37 |
 | clk_core skew, both levels | at most 100 ps | flat not measured | |
-| hold buffers | 8% lane, 10% top | lane 4.99% on the routed lane; top 4.63% after its tree's shift repair | 18, 26 |
-| SLVT cells | at most 25% | lane 5.37% on the routed lane; top 2.81% | 18, 12 |
+| hold buffers | 8% lane, 10% top | lane 4.99% on the routed lane; top 7.44% after its repair at global route | 18, 37 |
+| SLVT cells | at most 25% | lane 5.37% on the routed lane; top 2.71% after its repair at global route | 18, 37 |
 | static IR drop | 1% lane, 2% top | lane 0.26% (sign-off run); top not measured | 18 |
 | setup and hold at SS, TT, FF, both modes, extracted | 0 ps | lane: setup -10.7 ps (func, SS), hold -31.2 ps (shift, SS); top not routed | 18 |
 
@@ -170,8 +174,8 @@ The test command, which `.ci/run` calls, is:
 It runs the lock, design, bench and mutant checks of `signoff` at both
 levels, line and branch coverage, the reference-model self-test, `signoff run
 --early` on both levels, the lane flow through placement, and the floorplan
-and scan check. It took about 15 minutes on eight threads and passed 10 of
-10 steps in a fresh clone of the tree of commit 0e2d260. `make` rebuilds every
+and scan check. It passed 10 of 10 steps in a fresh clone of the tree of commit
+3d387f8, in 18 minutes on eight threads beside a running detailed route. `make` rebuilds every
 result from the committed files, `make lane-final top-final` builds both
 levels to GDS, and `make signoff` runs the sign-off command and the own
 checks after them. `build/` holds all outputs.
