@@ -133,13 +133,17 @@ $(LANE)/5_2_route.stamp: $(LANE)/5_1_grt.stamp FORCE
 	$(call stage,$(LANE)/5_1_grt.odb $(LANE_ROUTE_FLOW) $(LANE_SDC),,\
 	  ROUTE_STEP=detail $(OPENROAD) flow/ctu_lane/route.tcl 2>&1 | tee $(LANE)/logs/5_2_route.log > /dev/null)
 
-# Timing ECO on the routed lane, functional mode first
+# Timing ECO on the routed lane, functional mode first. Each mode's repair
+# reads the parasitics of its source database from an extraction session of
+# its own.
 $(LANE)/6_1_eco.stamp: $(LANE)/5_2_route.stamp FORCE
 	$(call stage,$(LANE)/5_2_route.odb $(LANE_ECO_FLOW) $(LANE_SDC),,\
+	  ECO_LEVEL=ctu_lane ECO_MODE=extract EXTRACT_MODE=func $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LANE)/logs/6_1_eco_extract.log > /dev/null; \
 	  ECO_LEVEL=ctu_lane ECO_MODE=func $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LANE)/logs/6_1_eco.log > /dev/null)
 
 $(LANE)/6_final.stamp: $(LANE)/6_1_eco.stamp FORCE
 	$(call stage,$(LANE)/6_1_eco.odb $(LANE_ECO_FLOW) $(LANE_SDC),,\
+	  ECO_LEVEL=ctu_lane ECO_MODE=extract EXTRACT_MODE=shift $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LANE)/logs/6_final_extract.log > /dev/null; \
 	  ECO_LEVEL=ctu_lane ECO_MODE=shift $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LANE)/logs/6_final.log > /dev/null; \
 	  for mode in func shift; do \
 	    ECO_LEVEL=ctu_lane ECO_MODE=report REPORT_MODE=$$mode $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LANE)/logs/6_report_$$mode.log > /dev/null; \
@@ -241,10 +245,12 @@ $(TOP)/5_2_route.stamp: $(TOP)/5_1_2_repair.stamp FORCE
 # Timing ECO on the routed top, functional mode first
 $(TOP)/6_1_eco.stamp: $(TOP)/5_2_route.stamp FORCE
 	$(call stage,$(TOP)/5_2_route.odb $(TOP_VIEWS) $(TOP_ECO_FLOW) $(TOP_SDC),,\
+	  ECO_LEVEL=ctu_top ECO_MODE=extract EXTRACT_MODE=func $(OPENROAD) flow/eco.tcl 2>&1 | tee $(TOP)/logs/6_1_eco_extract.log > /dev/null; \
 	  ECO_LEVEL=ctu_top ECO_MODE=func $(OPENROAD) flow/eco.tcl 2>&1 | tee $(TOP)/logs/6_1_eco.log > /dev/null)
 
 $(TOP)/6_final.stamp: $(TOP)/6_1_eco.stamp FORCE
 	$(call stage,$(TOP)/6_1_eco.odb $(TOP_VIEWS) $(TOP_ECO_FLOW) $(TOP_SDC),,\
+	  ECO_LEVEL=ctu_top ECO_MODE=extract EXTRACT_MODE=shift $(OPENROAD) flow/eco.tcl 2>&1 | tee $(TOP)/logs/6_final_extract.log > /dev/null; \
 	  ECO_LEVEL=ctu_top ECO_MODE=shift $(OPENROAD) flow/eco.tcl 2>&1 | tee $(TOP)/logs/6_final.log > /dev/null; \
 	  for mode in func shift; do \
 	    ECO_LEVEL=ctu_top ECO_MODE=report REPORT_MODE=$$mode $(OPENROAD) flow/eco.tcl 2>&1 | tee $(TOP)/logs/6_report_$$mode.log > /dev/null; \

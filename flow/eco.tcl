@@ -12,18 +12,31 @@ proc read_mode {mode} {
   ctu_read_corners [dict get [list func $sdc_file shift $shift_sdc] $mode] $macros $views
 }
 
-# The repair and legalization work, but the detailed route that follows
-# began from 410,000 markers after 139 hold buffers in the lane, as if every
-# net were routed again over the old wires, and was stopped (run 18). Until
-# that route is mended, each mode's session writes the routed database
-# unchanged and its misses are listed.
-set eco_repair 0
-
 set mode $::env(ECO_MODE)
 set ::clock_tree_built 1
 
 set sources {func 5_2_route shift 6_1_eco report 6_final}
 set targets {func 6_1_eco shift 6_final}
+
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+
+# Each repair session reads the routed wires' parasitics from a SPEF written
+# here, in a session of its own. extract_parasitics rewrites the wire of
+# every net in memory (the 43,240 patches of the routed lane are lost and
+# its paths are chained anew), and a detailed route that starts from that
+# database went past 410,000 markers in its first iteration (run 18).
+if {$mode eq "extract"} {
+  set source [dict get $sources $::env(EXTRACT_MODE)]
+  read_db $build_dir/$source.odb
+  read_mode $::env(EXTRACT_MODE)
+  ctu_set_rc
+  ctu_extract
+  write_spef $build_dir/$source.spef
+  exit
+}
+
 read_db $build_dir/[dict get $sources $mode].odb
 
 if {$mode eq "report"} {
@@ -43,7 +56,12 @@ read_mode $mode
 ctu_set_rc
 set_dont_use $kit_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
-ctu_extract
+
+# The SPEF holds one extraction corner, which both timing corners read
+set spef $build_dir/[dict get $sources $mode].spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $spef
+}
 
 # ----------------------------------------------------------------------------
 # Violations
@@ -53,9 +71,6 @@ set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "%s before the ECO: setup %.1f ps, hold %.1f ps" $mode $setup_slack $hold_slack]
 
-# Extraction drops the router's patches from the database in memory, so an
-# unchanged level is passed on as a copy of its file. Writing it lost 6,717
-# minimum-area patches on M2 in the lane (run 18).
 set target $build_dir/[dict get $targets $mode]
 set clean [expr {$setup_slack >= 0 && $hold_slack >= $eco_hold_margin}]
 if {$clean || !$eco_repair} {
@@ -105,8 +120,15 @@ foreach net [$block getNets] {
 }
 
 set area_before [dict get [ctu_cell_stats] area]
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -start_incremental
-repair_timing -setup -skip_last_gasp
+
+# Buffering and cloning for setup build their trees from the restored global
+# routes, which fail on routed nets (RSZ-0074), so setup is repaired by
+# sizing and swaps alone
+repair_timing -setup -skip_last_gasp -skip_buffering -skip_gate_cloning
 repair_timing -hold -hold_margin $eco_hold_margin
 
 set resized 0
@@ -151,13 +173,80 @@ foreach net [$block getNets] {
     }
   }
 }
+set repaired [dict size $touched]
+
+# The router takes up every routed net again in its first iterations and
+# builds each one's pins from the wires inside a worker's box. A wire that
+# lies along a pin shape above M1 (the D, SE and SI pins of the scan flops
+# on M2) and reaches across a gcell edge brings the pin into a box that
+# holds none of its access points, so the route stops with DRT-1231 (as it
+# did on the SE pin of u_tx_fifo.g_bank[1].g_entry[14].entry[15]_reg).
+# Such nets are routed again as well.
+set edges [lsort -integer [[$block getGCellGrid] getGridX]]
+set path_iterator [odb::dbWirePathItr]
+set path          [odb::dbWirePath]
+set path_shape    [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || [dict exists $touched $name] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set pin_boxes {}
+  foreach iterm [$net getITerms] {
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer rect
+      if {[$layer getRoutingLevel] > 1} {
+        lappend pin_boxes [list $layer [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      }
+    }
+  }
+  if {![llength $pin_boxes]} {
+    continue
+  }
+
+  # Span of the wire along each pin
+  set spans [lrepeat [llength $pin_boxes] {}]
+  $path_iterator begin [$net getWire]
+  while {[$path_iterator getNextPath $path]} {
+    while {[$path_iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        continue
+      }
+      set index 0
+      foreach box $pin_boxes {
+        lassign $box layer x_min y_min x_max y_max
+        if {[$shape getTechLayer] eq $layer && [$shape xMin] <= $x_max && [$shape xMax] >= $x_min
+            && [$shape yMin] <= $y_max && [$shape yMax] >= $y_min} {
+          lset spans $index [concat [lindex $spans $index] [expr {max([$shape xMin], $x_min)}] [expr {min([$shape xMax], $x_max)}]]
+        }
+        incr index
+      }
+    }
+  }
+
+  foreach span $spans {
+    if {![llength $span]} {
+      continue
+    }
+    set low  [tcl::mathfunc::min {*}$span]
+    set high [tcl::mathfunc::max {*}$span]
+    set edge [lsearch -bisect -integer $edges $high]
+    if {$edge >= 0 && [lindex $edges $edge] >= $low} {
+      dict set touched $name $net
+      break
+    }
+  }
+}
+
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "ECO: [expr {[llength [$block getInsts]] - [dict size $statuses]}] new cells, $resized resized, [dict size $touched] nets routed again"
+puts "ECO: [expr {[llength [$block getInsts]] - [dict size $statuses]}] new cells, $resized resized,\
+  [dict size $touched] nets routed again ([expr {[dict size $touched] - $repaired}] across gcell edges at pins)"
 
 # The guides restored from the routed database count every net, so the
 # incremental route reports congestion on a lane that routed clean (GRT-0116

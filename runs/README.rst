@@ -50,6 +50,7 @@ its record says otherwise. A dash means the stage did not produce the figure.
    35   ctu_top  global route       -13.1     -19.2     -34.3    0         -     7,871       r29_top_global_route.rst
    36   ctu_top  global route       -7.8      -8.0      -11.4    -         -     -           r29_top_global_route.rst
    37   ctu_top  global route       +12.8     0.0       +10.0    0         -     7,881       r29_top_global_route.rst
+   38   ctu_lane ECO (func)         +0.8      0.0       -2.0     -         0     -           r38_lane_eco.rst
    ==== ======== ================== ========= ========= ======== ========= ===== =========== ========================
 
 Run 8 was stopped in the sixth iteration of detailed routing; its DRC
@@ -78,7 +79,10 @@ global route, run 34's after its last full route, run 35's on its
 incremental guides after the second repair, run 36's on a full route with
 critical nets first and resistance-aware layers (its other probe, without
 them, read -230.1 ps), and run 37's after the second repair on such a
-route; runs 34 and 36 were probes in a scratch folder.
+route; runs 34 and 36 were probes in a scratch folder. Run 38 is the
+lane's functional ECO on run 18's routed database in a scratch folder, on
+four threads, timed on extracted parasitics, with the router's marker count
+in the DRC column.
 
 The top's area counts its own cells only; the eight lanes and sixteen macros
 are placed as blocks.

@@ -141,9 +141,9 @@ foreach vt $kit_vt_list {
   }
 }
 
-# Repair at global route works to margins, because the routed database
-# cannot yet be repaired (the ECO's detailed route does not converge, run
-# 18). Run 18's extracted sign-off run read, against its global route: a
+# Repair at global route works to margins, because a repair of the routed
+# database costs a detailed route about as long as the first one (two hours
+# to no marker after 132 hold buffers). Run 18's extracted sign-off run read, against its global route: a
 # crossing into tx_clk 10.7 ps short (a set_max_delay path), hold at FF
 # 5.3 ps short, shift hold on the receive chain's first hop 31.2 ps short
 # (shift mode was not repaired after the tree), and one 31-pin net at
@@ -155,6 +155,7 @@ set grt_slew_margin        30
 set grt_cap_margin         20
 
 # A routed ECO repairs hold to the margin of the tree stage
+set eco_repair      1
 set eco_hold_margin $hold_margin
 
 # ----------------------------------------------------------------------------

@@ -19,9 +19,8 @@ set_wire_rc -clock -layer $clock_wire
 set_dont_use $kit_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Repair at global route works to margins, because the routed database
-# cannot yet be repaired (the ECO's detailed route did not converge on the
-# lane, run 18). The lane's hold there moved by about 20 ps between global
+# Repair at global route works to margins, because the routed top is not
+# repaired by ECO yet. The lane's hold moved by about 20 ps between global
 # route and extraction.
 set grt_setup_margin 10
 set grt_hold_margin  10

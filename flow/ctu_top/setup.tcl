@@ -204,6 +204,11 @@ foreach vt $kit_vt_list {
     lappend fill_cells ${name}_ASAP7_75t_$vt
   }
 }
+
+# The routed top is not yet repaired by ECO, whose detailed route on the
+# lane took as long as the first route (two hours). Its misses are listed
+# until that route has been tried at the top.
+set eco_repair      0
 set eco_hold_margin $hold_margin
 
 # ----------------------------------------------------------------------------

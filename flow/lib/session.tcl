@@ -380,9 +380,14 @@ proc ctu_extract {} {
 
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+  # One read of the SPEF for all corners times FF unlike the sign-off run,
+  # which reads it for each corner (lane func hold at FF -3.9 ps against
+  # -5.3 ps), so it is read corner by corner
   set spef [file join $build_dir extract_[pid].spef]
   write_spef $spef
-  read_spef $spef
+  foreach corner [sta::scenes] {
+    read_spef -corner $corner $spef
+  }
   file delete $spef
 }
 
