@@ -54,7 +54,7 @@ stands in `signoff/pending`.
 | Top | placed at 2.001:1, tree built, global route clean with timing met on its parasitics (run 37); detailed route running |
 | `signoff run --early` | SIGNOFF PARTIAL at both levels, nothing failing, last run before the PCS budget change |
 | Own checks | lane floorplan, hold tally, SLVT share and scan shift pass on the routed lane; the top's scan shift passes in Verilator on the placed top; the checks across both levels wait for the top |
-| Hand-off views | target written (`make views`), not run on final data |
+| Hand-off views | the lane's written by `make views` from run 18's routed lane (GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, SDC for each mode); the top's wait for its GDS |
 
 Open work, in order:
 
@@ -67,7 +67,7 @@ Open work, in order:
 3. The top's first global-route stage routed resistance-aware as well, and
    leaf nets of the tree kept off the macros, where the router detours
    them (run 34: one leaf net's wire delay grew from 41 to 76 ps).
-4. The hand-off views.
+4. The top's hand-off views.
 
 The figures below come from the runs named in `runs/README.rst`: run 18 at
 commit dfc68d0 (its sign-off figures) and 25e7f86 (its stage reports), runs
