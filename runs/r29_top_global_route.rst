@@ -114,7 +114,30 @@ with no overflow:
    ============================= ============ ============ ============
 
 The repair added 74 buffers for slew and 247 hold buffers. Its detailed
-route followed.
+route followed, on eight threads:
+
+.. table:: Run 37, router markers by iteration
+
+   ========= ======== ==========
+   Iteration Markers  Ended
+   ========= ======== ==========
+   0         30,762   06:37
+   1         9,905    07:08
+   2         8,766    07:29
+   3         3,135    07:35
+   4         1,994    07:41
+   5         1,418    07:45
+   6         1,170    07:50
+   7         978      07:55
+   8         917      08:00
+   ========= ======== ==========
+
+Of the 1,418 markers that iteration 5 reported, 413 were shorts and 402
+end-of-line keep-outs, on M2 (469), M4 (370) and M3 (239). 915 of them lay
+in the south strip between x = 240 and 400 um, where the trunk of the core
+clock tree runs east on its double-width rule and the egress buses of
+lanes 6 and 7 leave their pin channels, and 246 in the north strip between
+x = 200 and 280 um, where run 30 had left its last overflow.
 
 Not done
 --------
