@@ -29,7 +29,10 @@ FF), slew (31 pins over 0.32 ns at SS) and the run record. The ECO stage
 passes the routed database on unchanged, because its detailed route did
 not converge. The lane's global-route stage now repairs to margins and
 repairs shift hold on routed wires (runs 31 and 32: shift hold +7.3 ps,
-5.68% hold buffers), but that flow has not yet been routed in detail.
+5.68% hold buffers), and that flow's detailed route was running when this
+was written. The post-route ECO now routes: on run 18's lane the
+functional ECO reached no marker and took setup from -10.7 ps to +0.8 ps
+and FF hold from -5.3 ps to -2.0 ps (run 38, in a scratch copy).
 
 The top's global route now ends without overflow. Reserving less of M2
 and M3 than the lane does took a diagnostic route from 2,715 to 170
@@ -39,7 +42,8 @@ the top was routed again with critical nets first and resistance-aware
 layers and repaired on that route (run 37): setup +12.8 ps and hold
 +10.0 ps at SS and FF on global-route parasitics, latest clk_core register
 at 577.4 ps, 7.44% hold buffers. Its detailed route was running when this
-was written, and began from 30,762 router markers. The top has no GDS and
+was written: 30,762 router markers after the first pass and 513 after ten
+iterations, most of them in the south strip where the clock trunk runs. The top has no GDS and
 no sign-off run yet, and neither level has reached flat timing. Every miss
 stands in `signoff/pending`.
 
@@ -110,10 +114,10 @@ typical-only model of the SRAM macro and are estimates.
 - Each full global route of the top detours other long nets, and timing on
   one route said little about the next (run 34). The resistance-aware route
   of run 37 held, but its figures are still global-route estimates.
-- The post-route ECO's detailed route does not converge on a routed level
-  (run 18), so the last hold and slew misses cannot yet be repaired after
-  routing. The lane's hold moved by about 20 ps between global route and
-  extraction, which a larger repair margin at global route must cover.
+- The post-route ECO's detailed route converged on the lane (run 38) but
+  took two hours, as long as the first route, because the router takes up
+  every routed net again in its first iterations. The top's ECO is not yet
+  tried and passes its routed database on unchanged.
 - Cells over the slew limit and the lane's setup and hold misses remain in
   the routed lane (see `signoff/pending`).
 - Before commit 25e7f86 the flow's own extraction left every net
