@@ -130,7 +130,17 @@ route followed, on eight threads:
    6         1,170    07:50
    7         978      07:55
    8         917      08:00
+   9         755      08:06
+   10        513      08:13
+   11        337      08:19
+   12        242      08:25
+   13        186      08:31
+   14        176      08:36
+   15        171      08:43
    ========= ======== ==========
+
+From iteration 12 on the count fell by a few percent an iteration. The
+route was still running when this table was written.
 
 Of the 1,418 markers that iteration 5 reported, 413 were shorts and 402
 end-of-line keep-outs, on M2 (469), M4 (370) and M3 (239). 915 of them lay

@@ -42,8 +42,9 @@ the top was routed again with critical nets first and resistance-aware
 layers and repaired on that route (run 37): setup +12.8 ps and hold
 +10.0 ps at SS and FF on global-route parasitics, latest clk_core register
 at 577.4 ps, 7.44% hold buffers. Its detailed route was running when this
-was written: 30,762 router markers after the first pass and 513 after ten
-iterations, most of them in the south strip where the clock trunk runs. The top has no GDS and
+was written: 30,762 router markers after the first pass, 513 after ten
+iterations and 171 after fourteen, most of them in the south strip where
+the clock trunk runs. The top has no GDS and
 no sign-off run yet, and neither level has reached flat timing. Every miss
 stands in `signoff/pending`.
 
