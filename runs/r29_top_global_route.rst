@@ -119,24 +119,24 @@ route followed, on eight threads:
 .. table:: Run 37, router markers by iteration
 
    ========= ======== ==========
-   Iteration Markers  Ended
+   Iteration Markers  Elapsed
    ========= ======== ==========
-   0         30,762   06:37
-   1         9,905    07:08
-   2         8,766    07:29
-   3         3,135    07:35
-   4         1,994    07:41
-   5         1,418    07:45
-   6         1,170    07:50
-   7         978      07:55
-   8         917      08:00
-   9         755      08:06
-   10        513      08:13
-   11        337      08:19
-   12        242      08:25
-   13        186      08:31
-   14        176      08:36
-   15        171      08:43
+   0         30,762   30:35
+   1         9,905    35:04
+   2         8,766    13:11
+   3         3,135    11:41
+   4         1,994    7:19
+   5         1,418    6:20
+   6         1,170    4:32
+   7         978      4:52
+   8         917      4:33
+   9         755      6:25
+   10        513      5:33
+   11        337      6:58
+   12        242      6:33
+   13        186      5:16
+   14        176      5:13
+   15        171      5:52
    ========= ======== ==========
 
 From iteration 12 on the count fell by a few percent an iteration. The
