@@ -44,7 +44,7 @@ its record says otherwise. A dash means the stage did not produce the figure.
    29   ctu_top  global route       -         -         -        1,092     -     -           r29_top_global_route.rst
    30   ctu_top  global route       -         -         -        170       -     -           r29_top_global_route.rst
    31   ctu_lane global route       +11.6     0.0       -15.6    0         -     -           r31_lane_margins.rst
-   32   ctu_lane global route       +16.3     0.0       -19.9    0         -     4,112       r31_lane_margins.rst
+   32   ctu_lane detailed route     -15.5     -15.5     -7.8     0         0     4,112       r31_lane_margins.rst
    33   ctu_top  global route       -94.6     -654.2    -39.3    0         -     7,845       r29_top_global_route.rst
    34   ctu_top  global route       -94.8     -1,562.8  -49.5    -         -     -           r29_top_global_route.rst
    35   ctu_top  global route       -13.1     -19.2     -34.3    0         -     7,871       r29_top_global_route.rst
@@ -73,8 +73,9 @@ is the command's count. Runs 19 to 22, 24, 25, 27 and 28 are diagnostic
 global routes on the routed lane's abstract, timed at placement.
 
 Runs 29 and 30 are diagnostic routes like run 27, with other layer
-reserves. Runs 31 and 32 report the lane's global route after repair (run
-32's detailed route was stopped). Run 33's figures are after its repair at
+reserves. Run 31 reports the lane's global route after repair, and run 32 its
+routed lane on extracted parasitics (its area at global route), with the
+router's marker count in the DRC column. Run 33's figures are after its repair at
 global route, run 34's after its last full route, run 35's on its
 incremental guides after the second repair, run 36's on a full route with
 critical nets first and resistance-aware layers (its other probe, without

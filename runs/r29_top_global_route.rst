@@ -140,7 +140,10 @@ route followed, on eight threads:
    ========= ======== ==========
 
 From iteration 12 on the count fell by a few percent an iteration. The
-route was still running when this table was written.
+next six iterations read 171, 264, 207, 185, 175 and 170, so the route had
+stopped converging on the south strip's congestion, and it was still
+running when this record was written. The router saves nothing before it
+ends, so this run leaves no routed database unless it finishes.
 
 Of the 1,418 markers that iteration 5 reported, 413 were shorts and 402
 end-of-line keep-outs, on M2 (469), M4 (370) and M3 (239). 915 of them lay

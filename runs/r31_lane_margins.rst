@@ -44,7 +44,33 @@ of the chain ports' budget noted in the README's known weaknesses.
 
 Run 32's detailed route was killed by the kernel's out-of-memory handler
 60% into its first optimization iteration (13,102 markers after the first
-pass, 12.3 GB), while other jobs held 34 GB. It was started again and
-stopped in its second iteration to free the cores for the top's detailed
-route. The margins have therefore not been judged on a routed lane, and the
-lane's views for the top are still run 18's.
+pass, 12.3 GB), while other jobs held 34 GB. It was started again on six
+threads beside the top's route and reached no marker after ten
+iterations (13,102, 2,921, 2,322, 320, 151, 46, 18, 13, 13, 0), in 2 h
+31 min. The lane's views for the top are still run 18's.
+
+Extracted and read for each corner, the routed lane missed more than run
+18 did (run 18's clk_core setup alone was not read with the matching
+extraction):
+
+.. table:: Run 32 on extracted parasitics, against run 18
+
+   ================================== ============ ============
+   Figure                             Run 18       Run 32
+   ================================== ============ ============
+   tx_clk crossing (set_max_delay)    -10.7 ps     -40.0 ps
+   clk_core setup                     not read     -15.5 ps
+   func hold, FF                      -5.3 ps      -7.8 ps
+   ================================== ============ ============
+
+The crossing from the transmit FIFO's entries to ``pcs_tx_block[5]_reg``
+read -0.2 ps at global route and -40.0 ps extracted, so a setup margin at
+global route does not cover it. Its 20 cells of read multiplexing fill
+the 888 ps budget, and the path needs a shorter read structure rather than
+a larger margin. The clk_core miss is the hop from ``scan_in[0]`` to
+``core_reset_n_reg/SI``, where the hold buffers of the margin now cost
+setup. The worst hold is on ``entry_low[27]_reg/D``.
+
+The flow's ECO stage then repaired hold (102 buffers, ``RSZ-0064`` left a
+few endpoints) and began its detailed route, which had not ended when this
+record was written.

@@ -29,8 +29,10 @@ FF), slew (31 pins over 0.32 ns at SS) and the run record. The ECO stage
 passes the routed database on unchanged, because its detailed route did
 not converge. The lane's global-route stage now repairs to margins and
 repairs shift hold on routed wires (runs 31 and 32: shift hold +7.3 ps,
-5.68% hold buffers), and that flow's detailed route was running when this
-was written. The post-route ECO now routes: on run 18's lane the
+5.68% hold buffers). Routed to no marker, that lane missed more than run
+18 (run 32): the transmit FIFO's crossing into tx_clk by 40.0 ps, which
+read -0.2 ps at global route, the `scan_in[0]` hop by 15.5 ps of setup, and
+hold by 7.8 ps at FF. The post-route ECO now routes: on run 18's lane the
 functional ECO reached no marker and took setup from -10.7 ps to +0.8 ps
 and FF hold from -5.3 ps to -2.0 ps (run 38, in a scratch copy).
 
@@ -43,8 +45,8 @@ layers and repaired on that route (run 37): setup +12.8 ps and hold
 +10.0 ps at SS and FF on global-route parasitics, latest clk_core register
 at 577.4 ps, 7.44% hold buffers. Its detailed route was running when this
 was written: 30,762 router markers after the first pass, 513 after ten
-iterations and 171 after fourteen, most of them in the south strip where
-the clock trunk runs. The top has no GDS and
+iterations, and then between 170 and 264 for eight more, most of them in
+the south strip where the clock trunk runs. It had stopped converging. The top has no GDS and
 no sign-off run yet, and neither level has reached flat timing. Every miss
 stands in `signoff/pending`.
 
@@ -63,21 +65,26 @@ stands in `signoff/pending`.
 
 Open work, in order:
 
-1. The top's detailed route, ECO, GDS and sign-off run, then flat timing,
+1. The top's detailed route: the south strip between x = 240 and 400 um
+   (clock trunk on its double-width rule beside lanes 6 and 7's egress
+   buses) needs room, for example the trunk in the north strip or
+   reserves kept there. Then its ECO, GDS and sign-off run, flat timing,
    the flat clock tree, the IR-drop sum, and the reset and scan
    simulations on both final netlists.
-2. The lane's last misses (setup -10.7 ps, hold -5.3 ps at FF and -31.2 ps
-   in shift, 31 slew pins): the lane flow with the new margins routed in
-   detail, or a post-route ECO whose route converges.
-3. The top's first global-route stage routed resistance-aware as well, and
-   leaf nets of the tree kept off the macros, where the router detours
-   them (run 34: one leaf net's wire delay grew from 41 to 76 ps).
-4. The top's hand-off views.
+2. The lane's transmit FIFO crossing (-40.0 ps extracted in run 32): a
+   shorter read structure, which is an RTL change after the proposed
+   freeze, and the `scan_in[0]` hop's window.
+3. The lane's remaining misses through the mended ECO (run 38), in both
+   modes, and slew.
+4. The top's first global-route stage routed resistance-aware as well, and
+   leaf nets of the tree kept off the macros (run 34: one leaf net's wire
+   delay grew from 41 to 76 ps).
+5. The top's hand-off views.
 
 The figures below come from the runs named in `runs/README.rst`: run 18 at
 commit dfc68d0 (its sign-off figures) and 25e7f86 (its stage reports), runs
 19 to 22 at commit bd25d73, run 26 at commit a59e04e, runs 31 and 32 at
-22609b2, and run 37 at 3d387f8. Figures at the top rest on the
+22609b2 (run 32 routed at 05bdf79's flow files), and run 37 at 3d387f8. Figures at the top rest on the
 typical-only model of the SRAM macro and are estimates.
 
 ### Placed outlines
