@@ -44,8 +44,9 @@ of the chain ports' budget noted in the README's known weaknesses.
 
 Run 32's detailed route was killed by the kernel's out-of-memory handler
 60% into its first optimization iteration (13,102 markers after the first
-pass, 12.3 GB), while other jobs held 34 GB. It was started again on six
-threads beside the top's route and reached no marker after ten
+pass, 12.3 GB), while other jobs held 34 GB. A second start was stopped early to
+free the cores for the top's route. A third, on six threads beside the
+top's route, reached no marker after ten
 iterations (13,102, 2,921, 2,322, 320, 151, 46, 18, 13, 13, 0), in 2 h
 31 min. The lane's views for the top are still run 18's.
 
