@@ -32,8 +32,7 @@ if {$mode eq "extract"} {
   read_db $build_dir/$source.odb
   read_mode $::env(EXTRACT_MODE)
   ctu_set_rc
-  ctu_extract
-  write_spef $build_dir/$source.spef
+  ctu_extract $build_dir/$source.spef
   exit
 }
 
@@ -58,10 +57,7 @@ set_dont_use $kit_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # The SPEF holds one extraction corner, which both timing corners read
-set spef $build_dir/[dict get $sources $mode].spef
-foreach corner {SS FF} {
-  read_spef -corner $corner $spef
-}
+ctu_read_spef $build_dir/[dict get $sources $mode].spef
 
 # ----------------------------------------------------------------------------
 # Violations

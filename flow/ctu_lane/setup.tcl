@@ -143,8 +143,8 @@ foreach vt $kit_vt_list {
 
 # Repair at global route works to margins, because a repair of the routed
 # database costs a detailed route about as long as the first one (two hours
-# to no marker after 132 hold buffers). Run 18's extracted sign-off run read, against its global route: a
-# crossing into tx_clk 10.7 ps short (a set_max_delay path), hold at FF
+# to no marker after 132 hold buffers). Run 18's extracted sign-off run
+# read, against its global route: a crossing into tx_clk 10.7 ps short (a set_max_delay path), hold at FF
 # 5.3 ps short, shift hold on the receive chain's first hop 31.2 ps short
 # (shift mode was not repaired after the tree), and one 31-pin net at
 # 425 ps of slew against 320.

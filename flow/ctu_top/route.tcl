@@ -27,6 +27,24 @@ set grt_hold_margin  10
 set grt_slew_margin  20
 set grt_cap_margin   20
 
+# Full global route that may overflow, returning the total overflow from
+# the router's usage table
+proc route_counting_overflow {args} {
+  utl::teeStringBegin
+  global_route -congestion_iterations 50 -allow_congestion -verbose {*}$args
+  set log [utl::teeStringEnd]
+  set overflow ""
+  foreach line [split $log "\n"] {
+    if {[regexp {^Total\s+\d+\s+\d+\s+\S+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> total]} {
+      set overflow $total
+    }
+  }
+  if {$overflow eq ""} {
+    utl::error FLW 80 "no usage table in the global router's log"
+  }
+  return $overflow
+}
+
 if {$step eq "global"} {
 
   # --------------------------------------------------------------------------
@@ -39,20 +57,7 @@ if {$step eq "global"} {
 
   # Congestion is allowed so that an overflowing run still writes its
   # database and reports. The stage fails on overflow at its end.
-  utl::teeStringBegin
-  global_route -congestion_iterations 50 -allow_congestion -verbose \
-    -congestion_report_file $build_dir/reports/5_1_grt.congestion.rpt
-  set log [utl::teeStringEnd]
-
-  set overflow ""
-  foreach line [split $log "\n"] {
-    if {[regexp {^Total\s+\d+\s+\d+\s+\S+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> total]} {
-      set overflow $total
-    }
-  }
-  if {$overflow eq ""} {
-    utl::error FLW 80 "no usage table in the global router's log"
-  }
+  set overflow [route_counting_overflow -congestion_report_file $build_dir/reports/5_1_grt.congestion.rpt]
   estimate_parasitics -global_routing
   ctu_report_stage $build_dir 5_1_grt_before
 
@@ -107,20 +112,8 @@ if {$step eq "repair"} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   estimate_parasitics -placement
-  utl::teeStringBegin
-  global_route -congestion_iterations 50 -allow_congestion -verbose \
-    -critical_nets_percentage 10 -resistance_aware \
-    -congestion_report_file $build_dir/reports/5_1_grt_repair.congestion.rpt
-  set log [utl::teeStringEnd]
-  set overflow ""
-  foreach line [split $log "\n"] {
-    if {[regexp {^Total\s+\d+\s+\d+\s+\S+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> total]} {
-      set overflow $total
-    }
-  }
-  if {$overflow eq ""} {
-    utl::error FLW 82 "no usage table in the global router's log"
-  }
+  set overflow [route_counting_overflow -critical_nets_percentage 10 -resistance_aware \
+    -congestion_report_file $build_dir/reports/5_1_grt_repair.congestion.rpt]
   estimate_parasitics -global_routing
   ctu_report_stage $build_dir 5_1_grt_repair_before
   report_worst 5_1_grt_repair_before

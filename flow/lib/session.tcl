@@ -360,8 +360,9 @@ proc ctu_report_clock_tree {build_dir stage} {
 # (0 fF on a 20 um net that the sign-off run read at 4.4 fF, run 18), so the
 # result is written to SPEF and read back, as the kit's flow does. The cut
 # layers get the kit's via resistance from setRC.tcl, in kilohms there,
-# which the technology LEF leaves out.
-proc ctu_extract {} {
+# which the technology LEF leaves out. The SPEF is kept when a path is
+# given.
+proc ctu_extract {{spef ""}} {
   global kit_dir build_dir
   set channel [open $kit_dir/setRC.tcl]
   set text [read $channel]
@@ -380,15 +381,24 @@ proc ctu_extract {} {
 
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-  # One read of the SPEF for all corners times FF unlike the sign-off run,
-  # which reads it for each corner (lane func hold at FF -3.9 ps against
-  # -5.3 ps), so it is read corner by corner
-  set spef [file join $build_dir extract_[pid].spef]
+  set kept [expr {$spef ne ""}]
+  if {!$kept} {
+    set spef [file join $build_dir extract_[pid].spef]
+  }
   write_spef $spef
+  ctu_read_spef $spef
+  if {!$kept} {
+    file delete $spef
+  }
+}
+
+# One read of a SPEF for all corners times FF unlike the sign-off run,
+# which reads it for each corner (lane func hold at FF -3.9 ps against
+# -5.3 ps), so it is read corner by corner
+proc ctu_read_spef {spef} {
   foreach corner [sta::scenes] {
     read_spef -corner $corner $spef
   }
-  file delete $spef
 }
 
 # Worst setup and hold slack of each corner, in ps, appended to a stage report
