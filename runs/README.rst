@@ -85,6 +85,7 @@ its record says otherwise. A dash means the stage did not produce the figure.
    68   ctu_lane ECO route          +22.0     -         +5.0     -         0      -           r68_eco_route.rst
    69   ctu_top  sign-off items     -82.9     -4,475    -36.0    0         1      7,915       r69_top_make_next.rst
    70   both     lane model         -         -         -        -         -      -           r70_lane_model.rst
+   74   ctu_top  clock arrivals     -         -         -        -         -      -           r74_top_trunk_estimate.rst
    ==== ======== ================== ========= ========= ======== ========= ====== =========== ========================
 
 Run 8 was stopped in the sixth iteration of detailed routing; its DRC
@@ -218,6 +219,9 @@ figures are the sign-off command's on the straps stage's database, with
 the router's marker count in the DRC column and the area at global route.
 Run 70 writes the lane's models with derated checks over slew from run
 56's lane and times run 67's boundary paths on them.
+Run 74 compares the core clock's arrivals on run 69's top at the tree
+stage, on the placement estimate, with those on its routed database and
+the sign-off command's SS extraction.
 
 The top's area counts its own cells only; the eight lanes and sixteen macros
 are placed as blocks.
