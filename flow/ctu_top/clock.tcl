@@ -691,6 +691,91 @@ if {$step eq "tree"} {
   pad_leaves $macro_lead
 
   # --------------------------------------------------------------------------
+  # Port registers
+  # --------------------------------------------------------------------------
+
+  # Registers on port paths, counted as the sign-off command counts them:
+  # those that capture from a data input outside a delay exception, and
+  # those that launch to an output with a delay
+  proc port_registers {} {
+    set inputs {}
+    foreach port [get_ports *] {
+      set pin [sta::get_port_pin $port]
+      if {[get_property $port direction] eq "input" && ![sta::is_clock_src $pin]} {
+        lappend inputs $pin
+      }
+    }
+    set pins {}
+    foreach end [sta::find_timing_paths -path_delay max -group_path_count 10000000 -from $inputs] {
+      if {![$end is_path_delay] && ([$end is_check] || [$end is_latch_check])} {
+        lappend pins [[$end target_clk_path] pin]
+      }
+    }
+    set outputs {}
+    foreach end [sta::find_timing_paths -path_delay max -group_path_count 10000000] {
+      if {[$end is_output_delay] && ![sta::is_clock [$end pin]]} {
+        lappend outputs [$end pin]
+      }
+    }
+    if {[llength $outputs]} {
+      lappend pins {*}[get_fanin -to $outputs -flat -startpoints_only]
+    }
+    set registers {}
+    foreach pin [lsort -unique $pins] {
+      if {[$pin is_top_level_port]} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {![[$inst getMaster] isBlock]} {
+        lappend registers [$inst findITerm [get_property $pin lib_pin_name]]
+      }
+    }
+    return [lsort -unique $registers]
+  }
+
+  proc mean_arrival {} {
+    global groups
+    set pins {}
+    dict for {name group} $groups {
+      if {![string match lanes_* $name]} {
+        lappend pins {*}[lindex $group 1]
+      }
+    }
+    return [mean [lmap pin $pins {arrival $pin}]]
+  }
+
+  # The sign-off command holds each port register to 5% of the period
+  # (44.4 ps) from the mean register arrival. The builder can hang a
+  # register that it clusters with no other straight on an upper net of its
+  # branch, one leaf buffer short (u_clock_reset.g_column[0], a scan chain
+  # end, 63.5 ps early at SS in run 73), and the group balance only moves
+  # whole groups. Each port register a pad buffer or more ahead of the mean
+  # therefore gets pads of its own, to the nearest whole pad at SS.
+  set port_pins [port_registers]
+  if {![llength $port_pins]} {
+    utl::error FLW 79 "no register on a port path"
+  }
+  set port_pads 0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set register_mean [mean_arrival]
+    set padded 0
+    foreach pin $port_pins {
+      set ahead [expr {$register_mean - [arrival $pin]}]
+      if {$ahead >= $pad_delay} {
+        set count [expr {int(round($ahead / $pad_delay))}]
+        pad_pin $pin $count $pad_master
+        incr padded
+        incr port_pads $count
+      }
+    }
+    utl::info FLW 78 [format "port registers: %d of %d padded, mean %.1f ps" $padded [llength $port_pins] $register_mean]
+    if {!$padded} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+
+  # --------------------------------------------------------------------------
   # Legalization
   # --------------------------------------------------------------------------
 
@@ -746,6 +831,11 @@ if {$step eq "tree"} {
   puts $channel [format "%-24s %.1f" lane_tree_ps $lane_tree]
   puts $channel [format "%-24s %d" gate_leaves $leaf_count]
   puts $channel [format "%-24s %d" pad_buffers $::pad_count]
+  set port_offsets [lsort -real [lmap pin $port_pins {expr {[arrival $pin] - $register_mean}}]]
+  puts $channel [format "%-24s %d" port_registers [llength $port_pins]]
+  puts $channel [format "%-24s %.1f" port_earliest_ps [lindex $port_offsets 0]]
+  puts $channel [format "%-24s %.1f" port_latest_ps [lindex $port_offsets end]]
+  puts $channel [format "%-24s %d" port_pads $port_pads]
   close $channel
   puts [exec cat $build_dir/reports/4_1_tree.clock.rpt]
 
