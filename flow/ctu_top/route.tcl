@@ -90,6 +90,161 @@ if {$step eq "global"} {
   ctu_report_stage $build_dir 5_1_grt_before
 
   # --------------------------------------------------------------------------
+  # Clock rebalance on routed wires
+  # --------------------------------------------------------------------------
+
+  # The tree stage balances its groups on the placement estimate, which
+  # reads each 100 um trunk hop about 14 ps faster than the routed trunk,
+  # so the east groups arrived up to 48 ps late and the west ones up to
+  # 12 ps early after routing (run 74). The groups, macro leaves and port
+  # registers are therefore padded again here, as the tree stage pads
+  # them, on the global route's parasitics. Each round's pads are routed
+  # incrementally before the arrivals are read again.
+  source flow/ctu_top/balance.tcl
+
+  # The estimate gives a ruled wire the resistance of its own width, but
+  # the sign-off extraction gives the trunk the default width's resistance
+  # (1,143 ohm on the 99 um M6 run of clock_trunk_1_out in run 69, 11.5
+  # ohm/um), so the hops read 12 ps fast even on routed wires (run 75). The
+  # rules are taken off for the balance's estimate only, which brings the
+  # hops within 3 to 8 ps of the extraction.
+  set ruled_nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      lappend ruled_nets $net [$net getNonDefaultRule]
+    }
+  }
+  proc estimate_without_rules {} {
+    global ruled_nets
+    foreach {net rule} $ruled_nets {
+      $net setNonDefaultRule NULL
+    }
+    estimate_parasitics -global_routing
+    foreach {net rule} $ruled_nets {
+      $net setNonDefaultRule $rule
+    }
+  }
+  proc route_pads {} {
+    global_route -end_incremental -allow_congestion
+    estimate_without_rules
+    global_route -start_incremental
+  }
+  set balance_update route_pads
+
+  set block [ord::get_db_block]
+  set gates {}
+  set ::pad_count 0
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    }
+    if {[regexp {^clock_pad_([0-9]+)$} [$inst getName] -> index]} {
+      set ::pad_count [expr {max($::pad_count, $index)}]
+    }
+  }
+  set tree_pads $::pad_count
+  for {set branches 0} {[$block findInst clock_branch_$branches] ne "NULL"} {incr branches} {}
+  set groups [tree_groups $branches $gates [lane_tree_latency]]
+
+  # Gates by the gate branch above them
+  set gate_branches {}
+  foreach gate $gates {
+    set driver [[[$gate findITerm CLK] getNet] getFirstOutput]
+    while {$driver ne "NULL" && ![regexp {^clock_gates_([0-9]+)$} [[$driver getInst] getName] -> branch]} {
+      set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    }
+    if {$driver eq "NULL"} {
+      utl::error FLW 161 "no gate branch above [$gate getName]"
+    }
+    dict lappend gate_branches $branch [$gate getName]
+  }
+
+  set macro_pins {}
+  set leaves {}
+  for {set lane 0} {$lane < $lane_count} {incr lane} {
+    set leaf [$block findInst clock_macros_$lane]
+    set pins {}
+    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend pins $iterm
+      }
+    }
+    dict set macro_pins $lane $pins
+    dict set leaves $lane [list $leaf [macro_registers $pins] {}]
+  }
+
+  set port_pins [port_registers]
+  if {![llength $port_pins]} {
+    utl::error FLW 79 "no register on a port path"
+  }
+
+  # Group means, their spread and the port registers' offsets from the
+  # mean register arrival
+  proc balance_figures {} {
+    global groups port_pins
+    set means {}
+    dict for {name group} $groups {
+      dict set means $name [group_mean $group]
+    }
+    set sorted [lsort -real [dict values $means]]
+    set register_mean [mean_arrival]
+    set offsets [lsort -real [lmap pin $port_pins {expr {[arrival $pin] - $register_mean}}]]
+    return [dict create means $means \
+      group_earliest_ps [lindex $sorted 0] group_latest_ps [lindex $sorted end] \
+      group_spread_ps [expr {[lindex $sorted end] - [lindex $sorted 0]}] \
+      register_mean_ps $register_mean port_earliest_ps [lindex $offsets 0] port_latest_ps [lindex $offsets end]]
+  }
+  set ruled_before [balance_figures]
+  estimate_without_rules
+  set before [balance_figures]
+
+  # The target is the latest free branch rather than the latest group.
+  # Column 2's gate groups came out of the full route up to 90 ps later
+  # than the latest branch, on their own routes, and padding every group up
+  # to them raised the mean register arrival by 110 ps with 241 pads (run
+  # 75).
+  set pad_master [[ord::get_db] findMaster $pad_buffer]
+  set pad_delay  $pad_estimate
+  set target [tcl::mathfunc::max {*}[lmap name [dict keys $groups free_*] {dict get $before means $name}]]
+  global_route -start_incremental
+  pad_shared 1
+  balance_groups 2
+  pad_leaves $macro_lead
+  set port_pads [pad_port_registers $port_pins]
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -allow_congestion
+  estimate_without_rules
+  set after [balance_figures]
+
+  # Only the placement estimate clears the estimator's list of nets changed
+  # since it ran, and the repairs below refuse to start while that list
+  # holds the pads' nets (EST-0104)
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+  set ruled_after [balance_figures]
+
+  set channel [open $build_dir/reports/5_1_grt_balance.rpt w]
+  puts $channel [format "%-60s %6s %10s %10s" group pins before_ps after_ps]
+  dict for {name group} $groups {
+    puts $channel [format "%-60s %6d %10.1f %10.1f" $name [llength [lindex $group 1]] \
+      [dict get $before means $name] [dict get $after means $name]]
+  }
+  puts $channel ""
+  puts $channel [format "%-24s %10s %10s %12s %12s" figure before after ruled_before ruled_after]
+  foreach figure {group_earliest_ps group_latest_ps group_spread_ps register_mean_ps port_earliest_ps port_latest_ps} {
+    puts $channel [format "%-24s %10.1f %10.1f %12.1f %12.1f" $figure [dict get $before $figure] \
+      [dict get $after $figure] [dict get $ruled_before $figure] [dict get $ruled_after $figure]]
+  }
+  puts $channel ""
+  puts $channel [format "%-24s %.1f" target_ps $target]
+  puts $channel [format "%-24s %.1f" pad_delay_ps $pad_delay]
+  puts $channel [format "%-24s %d" pad_buffers [expr {$::pad_count - $tree_pads}]]
+  puts $channel [format "%-24s %d" port_pads $port_pads]
+  close $channel
+  puts [exec cat $build_dir/reports/5_1_grt_balance.rpt]
+
+  # --------------------------------------------------------------------------
   # Repair on routed wires
   # --------------------------------------------------------------------------
 
