@@ -151,7 +151,12 @@ if {$step eq "global"} {
   foreach gate $gates {
     set driver [[[$gate findITerm CLK] getNet] getFirstOutput]
     while {$driver ne "NULL" && ![regexp {^clock_gates_([0-9]+)$} [[$driver getInst] getName] -> branch]} {
-      set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+      set input [[$driver getInst] findITerm A]
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        set driver NULL
+      } else {
+        set driver [[$input getNet] getFirstOutput]
+      }
     }
     if {$driver eq "NULL"} {
       utl::error FLW 161 "no gate branch above [$gate getName]"
