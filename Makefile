@@ -213,8 +213,8 @@ top-early: top-place
 
 TOP_TREE_VIEWS  := $(foreach corner,SS FF,$(TREE_VIEWS)/ctu_lane_$(corner).lib)
 TOP_VIEWS       := $(LANE)/views/ctu_lane.lef $(foreach corner,SS FF,$(LANE)/views/ctu_lane_$(corner).lib)
-TOP_CLOCK_FLOW  := $(TOP_BASE) flow/ctu_top/clock.tcl
-TOP_ROUTE_FLOW  := $(TOP_BASE) flow/ctu_top/route.tcl
+TOP_CLOCK_FLOW  := $(TOP_BASE) flow/ctu_top/balance.tcl flow/ctu_top/clock.tcl
+TOP_ROUTE_FLOW  := $(TOP_BASE) flow/ctu_top/balance.tcl flow/ctu_top/route.tcl
 TOP_ECO_FLOW    := $(TOP_BASE) flow/eco.tcl
 
 .PHONY: top-cts top-grt top-route top-scan top-final

@@ -88,6 +88,7 @@ its record says otherwise. A dash means the stage did not produce the figure.
    72   ctu_top  ECO route          -         -         -        -         -      -           r72_top_eco_route.rst
    73   ctu_top  clock tree         -0.6      -0.7      +3.5     -         -      7,373       r73_top_port_skew.rst
    74   ctu_top  clock arrivals     -         -         -        -         -      -           r74_top_trunk_estimate.rst
+   75   ctu_top  global route       -43.0     -322.5    -12.9    0         -      7,944       r75_top_grt_rebalance.rst
    ==== ======== ================== ========= ========= ======== ========= ====== =========== ========================
 
 Run 8 was stopped in the sixth iteration of detailed routing; its DRC
@@ -230,6 +231,9 @@ with placement parasitics.
 Run 74 compares the core clock's arrivals on run 69's top at the tree
 stage, on the placement estimate, with those on its routed database and
 the sign-off command's SS extraction.
+Run 75 is the global route stage with the clock rebalance, on run 73's
+tree built from run 71's placement in a scratch folder, on three threads;
+it was not detail-routed.
 
 The top's area counts its own cells only; the eight lanes and sixteen macros
 are placed as blocks.
