@@ -76,36 +76,52 @@ Closed:
 
 Open, with what is known of each:
 
-1. Top setup, -82.9 ps at SS extracted on 229 endpoints before the ECO,
-   worst the ingress beat merge (run 69, against -146.5 ps in run 65).
-   The ECO's repair reaches -11.3 ps on estimates; its route and the
-   sign-off command on its result are the next step.
-2. Top hold -36.0 ps at FF before the ECO, 495 slew pins (most of them
-   the scan enable tree, which the stage `5_4_scan` buffers, and the lanes'
-   `core_rst_n` pins), port skew 54.7 ps against 44.4 ps (the column
-   reset register `u_clock_reset.g_column[0].column_reset_n_reg` clocked
-   55 ps early), and one router marker, an M3 spacing between a VSS via
-   stack and the core clock trunk at x = 254.6 um that every top route
-   has left at this place (runs 59, 65 and 69). The tree stage now keeps
-   the trunk buffers' output pins clear of the M5 straps (commit 6a5d631),
-   which has not been routed yet.
-3. The ECO's route takes up every worker box of the level again. A route
-   of the changed nets alone, with the rest held, saved a fifth of the
-   time on the lane and was not kept (run 68), so a rebuild from an empty
-   folder (lane about 3 h, top global route 61 min, detailed route 3 h 8
-   min, ECO) does not fit into six hours.
-4. Flat timing of the current design fails (run 67): flat setup and hold
+1. Top setup and hold before the ECO. The make build of run 71 (the lane
+   models of run 70) reads setup -81.7 ps and hold -31.1 ps on the global
+   route's estimate, although its repairs ended at -5.9 and +10.0 ps on
+   their own view; run 69 lost as much between the same two points
+   (-24.7 / +10.0 to -62.3 / -35.3 ps) and its extracted route then read
+   -82.9 / -36.0 ps. Most of the hold misses come from clock skew: the
+   tree stage reads each 100 um trunk hop about 14 ps fast, so after
+   routing the east branches arrived up to 48 ps late (run 74). The sign-off
+   extraction gives the ruled trunk the default width's resistance, and the
+   global route stage now pads the tree's groups again with the rule off
+   for its estimate (commit 37f3349, run 75: free branch spread 73.7 to 7.3
+   ps, setup -43.0 ps and hold -12.9 ps after repair, 40 hold buffers at
+   that stage against 1,802). Run 75 was not detail-routed, and five of
+   column 2's gate groups came out of its full route up to 90 ps late,
+   which puts the latest register at 722 ps.
+2. Port skew, 54.7 ps against 44.4 ps in run 69 (the column 0 reset copy
+   early). The tree stage hung that register straight on an upper branch
+   net; it now pads every port register that is a pad or more early
+   (commit 3a901d5, run 73: 63.5 to 19.3 ps at SS at the tree stage), and
+   run 75's rebalance pads them again at global route. Not routed yet.
+3. Slew: 495 pins in run 69, most of them the scan enable tree, which the
+   stage `5_4_scan` buffers, and the lanes' `core_rst_n` pins, which the
+   ECO repairs. One router marker, an M3 spacing between a VSS via stack
+   and the trunk at x = 254.6 um in runs 59, 65 and 69; the tree stage
+   keeps the trunk buffers' outputs clear of the M5 straps from commit
+   6a5d631, which run 71 routes for the first time.
+4. The ECO's route has not finished on the top. Its first iteration visits
+   every one of the top's 6,670 worker boxes whatever the ECO changed,
+   1 h 54 min on four threads and about 50 min on eight, and 81% of its
+   17,483 markers lie on the repair's own nets (run 72). The release of
+   nets at gcell edges is still needed (DRT-1231 without it), and holding
+   the untouched nets shortens the iteration by a third only. A top whose
+   global route stage is closer to closure (run 75) leaves the ECO less
+   to route. A rebuild from an empty folder does not fit into six hours.
+5. Flat timing of the current design fails (run 67): flat setup and hold
    repeat the top's worst paths, and into the lanes it found misses at FF
    that the old lane model hid (time of day -8.9 ps, egress data -5.2 ps).
    Flat clock insertion (669.2 ps) and skew (151.8 ps) miss their limits
    on run 65's top. The lane's outputs still read up to 12.0 ps
    optimistic in the model (run 70).
-5. Hand-off views from the final databases and the clean-checkout `make
+6. Hand-off views from the final databases and the clean-checkout `make
    signoff`.
 
-The main build's top (run 69) was built on the lane models before run 70.
-The next `make` writes the new models and rebuilds the top from its
-floorplan.
+The main build's top (run 71) was built from the flow of commit f1f0b78
+on the lane models of run 70. The flow changes of runs 73 and 75 rebuild
+the top from its tree stage on the next `make`.
 
 The history of the design before commit 863e113 (runs 18 to 44) is kept in
 the targets table below and in `runs/`. The RTL changed after its freeze
@@ -187,6 +203,18 @@ simulation passes on both levels.
   M4 although the clock layers are M5 to M7 (branch 3's level-2 net has
   129 um there, and its leaves arrive about 50 ps late, run 61). The cause
   has not been traced.
+- The sign-off extraction gives the clock trunk's wide-rule wires the
+  resistance of the default width (1,143 ohm on the 99 um M6 run of
+  `clock_trunk_1_out` in run 69), so the rule's width lowers no
+  resistance in sign-off, and the flow's estimates, which honour the
+  width, read the trunk fast (runs 74 and 75). The global route stage's
+  rebalance takes the rule off for its estimate; the tree stage still
+  balances on the ruled estimate.
+- In run 71's global route stage the hold repair reports 1,802 buffers
+  inserted, while the database holds 3,034 new `hold*` cells (all
+  BUFx2), 5,521 in all. The stage reports and the hold tally count the
+  cells in the database; why the repair's own count is lower has not been
+  traced.
 - OpenRCX, which the sign-off command and the flow's ECO both use, puts
   each segment's capacitance on its far node, so long unbuffered wires read
   up to twice their distributed delay (run 63). It was not compared with a
