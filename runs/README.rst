@@ -89,6 +89,7 @@ its record says otherwise. A dash means the stage did not produce the figure.
    73   ctu_top  clock tree         -0.6      -0.7      +3.5     -         -      7,373       r73_top_port_skew.rst
    74   ctu_top  clock arrivals     -         -         -        -         -      -           r74_top_trunk_estimate.rst
    75   ctu_top  global route       -43.0     -322.5    -12.9    0         -      7,944       r75_top_grt_rebalance.rst
+   76   ctu_top  global route       -127.9    -         +9.9     0         -      -           r76_top_grt_repair_view.rst
    ==== ======== ================== ========= ========= ======== ========= ====== =========== ========================
 
 Run 8 was stopped in the sixth iteration of detailed routing; its DRC
@@ -234,6 +235,9 @@ the sign-off command's SS extraction.
 Run 75 is the global route stage with the clock rebalance, on run 73's
 tree built from run 71's placement in a scratch folder, on three threads;
 it was not detail-routed.
+Run 76 is run 71's global route stage again with fresh estimates
+between its repairs and a second repair pass, on three threads in a
+scratch folder; its figures are after the second pass.
 
 The top's area counts its own cells only; the eight lanes and sixteen macros
 are placed as blocks.
