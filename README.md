@@ -81,14 +81,17 @@ Open, with what is known of each:
    route's estimate, although its repairs ended at -5.9 and +10.0 ps on
    their own view; run 69 lost as much between the same two points
    (-24.7 / +10.0 to -62.3 / -35.3 ps) and its extracted route then read
-   -82.9 / -36.0 ps. Most of the hold misses come from clock skew: the
-   tree stage reads each 100 um trunk hop about 14 ps fast, so after
-   routing the east branches arrived up to 48 ps late (run 74). The sign-off
-   extraction gives the ruled trunk the default width's resistance, and the
-   global route stage now pads the tree's groups again with the rule off
-   for its estimate (commit 37f3349, run 75: free branch spread 73.7 to 7.3
-   ps, setup -43.0 ps and hold -12.9 ps after repair, 40 hold buffers at
-   that stage against 1,802). Run 75 was not detail-routed, and five of
+   -82.9 / -36.0 ps. The setup is lost at the hold repair and the
+   legalization after it, which the repair's own view does not see, and a
+   second repair pass recovers 15.5 ps of it only (run 76). Most of the
+   hold misses come from clock skew: the tree stage reads each 100 um
+   trunk hop about 14 ps fast, so after routing the east branches arrived
+   up to 48 ps late (run 74). The sign-off extraction gives the ruled
+   trunk the default width's resistance, and the global route stage now
+   pads the tree's groups again with the rule off for its estimate (commit
+   37f3349, run 75: free branch spread 73.7 to 7.3 ps, setup -43.0 ps and
+   hold -12.9 ps after repair, whose log counts 40 hold buffers against
+   1,802 in run 71). Run 75 was not detail-routed, and five of
    column 2's gate groups came out of its full route up to 90 ps late,
    which puts the latest register at 722 ps.
 2. Port skew, 54.7 ps against 44.4 ps in run 69 (the column 0 reset copy
