@@ -163,23 +163,23 @@ if {$step eq "tree"} {
   set site_width [$row getSpacing]
   set row_x [lindex [$row getOrigin] 0]
   set clearance  [ord::microns_to_dbu 0.2]
-  proc clear_of_straps {x} {
-    upvar strap_spans strap_spans output_min output_min output_max output_max clearance clearance
-    foreach span $strap_spans {
-      lassign $span strap_min strap_max
-      if {$x + $output_min - $clearance < $strap_max && $x + $output_max + $clearance > $strap_min} {
-        return 0
-      }
-    }
-    return 1
-  }
-
   for {set branch 0} {$branch < [llength $centres]} {incr branch} {
     set centre [expr {$row_x + (int([lindex $centres $branch]) - $row_x) / $site_width * $site_width}]
     set x ""
     for {set shift 0} {$shift <= 60 && $x eq ""} {incr shift} {
       foreach candidate [list [expr {$centre + $shift * $site_width}] [expr {$centre - $shift * $site_width}]] {
-        if {$x eq "" && [clear_of_straps $candidate]} {
+        if {$x ne ""} {
+          continue
+        }
+        set clear 1
+        foreach span $strap_spans {
+          lassign $span strap_min strap_max
+          if {$candidate + $output_min - $clearance < $strap_max && $candidate + $output_max + $clearance > $strap_min} {
+            set clear 0
+            break
+          }
+        }
+        if {$clear} {
           set x $candidate
         }
       }
