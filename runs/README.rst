@@ -85,6 +85,7 @@ its record says otherwise. A dash means the stage did not produce the figure.
    68   ctu_lane ECO route          +22.0     -         +5.0     -         0      -           r68_eco_route.rst
    69   ctu_top  sign-off items     -82.9     -4,475    -36.0    0         1      7,915       r69_top_make_next.rst
    70   both     lane model         -         -         -        -         -      -           r70_lane_model.rst
+   71   ctu_top  sign-off items     -97.7     -4,378    -29.5    0         0      8,051       r71_top_make_model70.rst
    72   ctu_top  ECO route          -         -         -        -         -      -           r72_top_eco_route.rst
    73   ctu_top  clock tree         -0.6      -0.7      +3.5     -         -      7,373       r73_top_port_skew.rst
    74   ctu_top  clock arrivals     -         -         -        -         -      -           r74_top_trunk_estimate.rst
@@ -223,6 +224,11 @@ figures are the sign-off command's on the straps stage's database, with
 the router's marker count in the DRC column and the area at global route.
 Run 70 writes the lane's models with derated checks over slew from run
 56's lane and times run 67's boundary paths on them.
+Run 71 is the make build of the top flow of commit f1f0b78 on run 56's
+lane with run 70's models, through global route on four threads and
+detailed route on eight; its figures are the sign-off command's on the
+straps stage's database, with the router's marker count in the DRC column
+and the area at global route.
 Run 72 is the route step of run 69's ECO again, with a variant that
 releases no net and one that holds the untouched nets, on four threads in
 a scratch folder; none of them was run to its end.

@@ -12,34 +12,34 @@ probe cells and slews the offset by at most a configured step per update.
 The block is built in ASAP7 at 1.125 GHz as two levels: the lane partition
 `ctu_lane`, hardened once and placed eight times, and the top `ctu_top`.
 
-![Routed top of run 69: lanes (blue), playout macros (red), the top's cells (green), M7 straps (grey) and the core clock's trunk, branch and pad wires (orange)](runs/ctu_top_route.png)
+![Routed top of run 71: lanes (blue), playout macros (red), the top's cells (green), M7 straps (grey) and the core clock's trunk, branch and pad wires (orange)](runs/ctu_top_route.png)
 
 ## Targets and results
 
 The table below gives each target against the last measured figure of the
 design before commit 863e113 (runs 18 to 44, routed and signed off with the
 command) and of the current design (the lane signed off by the command in
-run 56, the top detail-routed by `make` without ECO in run 69, and both
+run 56, the top detail-routed by `make` without ECO in run 71, and both
 read flat in run 67).
 
 | Target | Limit | Design of bd25d73, routed | Current design | Runs |
 |---|---|---|---|---|
-| clk_core period, each level | 888 ps | lane +1.6 ps, top -53.6 ps at SS (extracted, sign-off runs) | lane +24.3 ps at SS (extracted, sign-off run); top -82.9 ps at SS extracted without ECO, -11.3 ps after the ECO's repair on estimates (its route not finished) | 39, 41, 56, 69 |
+| clk_core period, each level | 888 ps | lane +1.6 ps, top -53.6 ps at SS (extracted, sign-off runs) | lane +24.3 ps at SS (extracted, sign-off run); top -97.7 ps at SS extracted without ECO (run 71; run 69 -82.9 ps, and -11.3 ps after its ECO's repair on estimates, the ECO's route not finished) | 39, 41, 56, 69, 71 |
 | clk_core period, flat | 888 ps | -100.4 ps at SS (time of day into lane 4) | -146.5 ps at SS (top of run 65 without ECO; worst boundary path -28.7 ps) | 44, 67 |
 | throughput, `bench_cycles_per_cell` | at most 4.0 | 4.000 | 4.000 | bench `test=workload` |
 | lane size | 24,000 cells planned | 19,963 synthesized, 23,536 routed | 19,983 synthesized, 23,461 routed (fill and taps aside) | 18, 54 |
-| top own size | 16,000 cells planned | 33,882 synthesized, 51,579 routed | 33,920 synthesized, 50,019 at global route | 41, 69 |
+| top own size | 16,000 cells planned | 33,882 synthesized, 51,579 routed | 33,920 synthesized, 51,349 at global route | 41, 71 |
 | lane utilization, placed | 58% | 57.67% | 57.89% | 10, 52 |
 | lane outline | 2:1, at most 6,600 um2 | 114.480 x 57.240 um | same outline, 6,552.8 um2 (goal passes) | 10, 54 |
 | top outline | 2:1, at most 106,000 um2 | 458.784 x 229.230 um | same outline, 105,167 um2 | 11 |
 | top channels | at most 12 um | 11.97 um | same floorplan | 11 |
 | clk_core insertion, flat | at most 600 ps | 571.0 ps at SS | 669.2 ps at SS, 451.2 ps at FF (top of run 65 without ECO, extracted) | 41, 67 |
 | clk_core skew, flat | at most 100 ps | 83.7 ps at SS | 151.8 ps at SS, 149.7 ps at FF, both ends top registers (top of run 65); lane 50.0 ps over its own registers | 54, 67 |
-| hold buffers | 8% lane, 10% top | lane 4.99%, top 7.44% | lane 4.73% (boundary 0.67, PCS 0.82, scan 0.34, others 2.90); top 4.05% at global route, 4.98% after the ECO's repair | 18, 41, 56, 69 |
-| SLVT cells | at most 25% | lane 5.37%, top 2.71% | lane 4.77%, top 2.63% at global route | 18, 41, 56, 69 |
-| static IR drop | 0.5% lane, 2.5% top, 3% together | lane 0.26%, top 4.69% | lane 0.314%; top 0.95% on VSS, 0.76% on VDD (sign-off command's ir item, make-built route without ECO); 1.26% together | 39, 41, 56, 69 |
-| clock-pin slew at TT | at most 60 ps | 82.6 ps (top) | lane passes the command's clocks item; the top's clocks item fails only on port skew (54.7 ps against 44.4 ps, run 69) | 41, 54, 69 |
-| setup and hold, extracted, both modes | 0 ps | lane shift hold -31.2 ps, top shift output hold -191.9 ps, flat shift hold -259.0 ps at SS | lane met in both modes (setup +24.3 ps, hold +5.4 ps at FF, +13.2 ps at TT, +27.3 ps at SS); top setup -82.9 ps, hold -14.1 / -19.2 / -36.0 ps at SS / TT / FF without ECO; after the ECO's repair, on estimates, setup -11.3 ps and hold +5.0 ps; flat hold -61.0 ps at FF on run 65's top | 39, 41, 56, 67, 69 |
+| hold buffers | 8% lane, 10% top | lane 4.99%, top 7.44% | lane 4.73% (boundary 0.67, PCS 0.82, scan 0.34, others 2.90); top 5.00% at global route (run 71; run 69 4.05%, and 4.98% after its ECO's repair) | 18, 41, 56, 69, 71 |
+| SLVT cells | at most 25% | lane 5.37%, top 2.71% | lane 4.77%, top 2.72% at global route | 18, 41, 56, 71 |
+| static IR drop | 0.5% lane, 2.5% top, 3% together | lane 0.26%, top 4.69% | lane 0.314%; top 0.81% on VSS, 0.76% on VDD (sign-off command's ir item, make-built route without ECO); 1.12% together | 39, 41, 56, 71 |
+| clock-pin slew at TT | at most 60 ps | 82.6 ps (top) | lane passes the command's clocks item; the top's clocks item fails only on port skew (103.0 ps against 44.4 ps, run 71) | 41, 54, 71 |
+| setup and hold, extracted, both modes | 0 ps | lane shift hold -31.2 ps, top shift output hold -191.9 ps, flat shift hold -259.0 ps at SS | lane met in both modes (setup +24.3 ps, hold +5.4 ps at FF, +13.2 ps at TT, +27.3 ps at SS); top setup -97.7 ps, hold -10.3 / -19.3 / -29.5 ps at SS / TT / FF without ECO (run 71); on run 69 the ECO's repair reached setup -11.3 ps and hold +5.0 ps on estimates; flat hold -61.0 ps at FF on run 65's top | 39, 41, 56, 67, 69, 71 |
 
 The top's figures rest on the typical-only model of the SRAM macro and are
 estimates.
@@ -49,13 +49,13 @@ estimates.
 The design is **not signed off**. The lane partition `ctu_lane` is signed
 off (`SIGNOFF PASS`, run 56, built by `make` at commit 0664b71), and its
 ECO stage, run again by `make` after a change to the ECO script, wrote
-the same database byte for byte. The top `ctu_top` of the current flow is
-detail-routed by `make` (run 69) and fails the sign-off command on
-setup, hold, slew, port skew and one router marker before its ECO; the
-ECO's repair steps finish on it, and its route had not finished at this
-landing. Figures name their run; the run table in `runs/README.rst` gives
-each run's commit and folder, and the figures of this README come from
-runs 18 to 70 there.
+the same database byte for byte. The top `ctu_top` is detail-routed by
+`make` on the lane models of run 70 without a router marker (run 71), and
+fails the sign-off command on setup, hold, slew and port skew before its
+ECO; the ECO's route does not finish on the top in a session (run 72).
+Figures name their run; the run table in `runs/README.rst` gives each
+run's commit and folder, and the figures of this README come from runs 18
+to 76 there.
 
 Closed:
 
@@ -63,8 +63,9 @@ Closed:
   extracted, IR 0.314%, hold buffers 4.73% and SLVT 4.77% (run 56).
 - RTL, benches, mutants, coverage and formal proofs at both levels (CI
   12 of 12 on commit 25b2d91).
-- Top, on the make-built route of run 69: placement, grid, macros, LVS,
-  parasitics and IR (0.95% on VSS, 1.26% with the lane against 3%) pass.
+- Top, on the make-built route of run 71: placement, grid, macros, LVS,
+  parasitics, routing (no marker) and IR (0.81% on VSS, 1.12% with the
+  lane against 3%) pass.
 - The ECO's abort on the top (run 66) came from path ends read after
   `insert_buffer` had changed the timing graph, and is fixed (commit
   3801858). Its repair steps on run 69's top take setup from -82.3 to
@@ -76,12 +77,12 @@ Closed:
 
 Open, with what is known of each:
 
-1. Top setup and hold before the ECO. The make build of run 71 (the lane
-   models of run 70) reads setup -81.7 ps and hold -31.1 ps on the global
-   route's estimate, although its repairs ended at -5.9 and +10.0 ps on
-   their own view; run 69 lost as much between the same two points
-   (-24.7 / +10.0 to -62.3 / -35.3 ps) and its extracted route then read
-   -82.9 / -36.0 ps. The setup is lost at the hold repair and the
+1. Top setup and hold before the ECO: -97.7 ps at SS and -10.3 / -19.3 /
+   -29.5 ps at SS / TT / FF extracted in run 71, 531 of its 884 FF hold
+   misses at lane pins, which the lane models of run 70 now show. Its
+   global route stage read setup -81.7 ps and hold -31.1 ps although its
+   repairs ended at -5.9 and +10.0 ps on their own view; run 69 lost as
+   much between the same two points (-24.7 / +10.0 to -62.3 / -35.3 ps). The setup is lost at the hold repair and the
    legalization after it, which the repair's own view does not see, and a
    second repair pass recovers 15.5 ps of it only (run 76). Most of the
    hold misses come from clock skew: the tree stage reads each 100 um
@@ -94,17 +95,17 @@ Open, with what is known of each:
    1,802 in run 71). Run 75 was not detail-routed, and five of
    column 2's gate groups came out of its full route up to 90 ps late,
    which puts the latest register at 722 ps.
-2. Port skew, 54.7 ps against 44.4 ps in run 69 (the column 0 reset copy
-   early). The tree stage hung that register straight on an upper branch
+2. Port skew, 103.0 ps against 44.4 ps in run 71 and 54.7 ps in run 69
+   (the column 0 reset copy early). The tree stage hung that register straight on an upper branch
    net; it now pads every port register that is a pad or more early
    (commit 3a901d5, run 73: 63.5 to 19.3 ps at SS at the tree stage), and
    run 75's rebalance pads them again at global route. Not routed yet.
-3. Slew: 495 pins in run 69, most of them the scan enable tree, which the
-   stage `5_4_scan` buffers, and the lanes' `core_rst_n` pins, which the
-   ECO repairs. One router marker, an M3 spacing between a VSS via stack
-   and the trunk at x = 254.6 um in runs 59, 65 and 69; the tree stage
-   keeps the trunk buffers' outputs clear of the M5 straps from commit
-   6a5d631, which run 71 routes for the first time.
+3. Slew: 419 pins in run 71, the worst three at 0.895 ns on one net that
+   the global route stage's setup repair drove with a BUFx24 over some 280
+   um, the rest mostly the scan enable tree, which the stage `5_4_scan`
+   buffers, and functional nets that the ECO repairs. The M3 marker that
+   runs 59, 65 and 69 left beside the trunk is gone since the trunk
+   buffers' outputs are kept clear of the M5 straps (run 71).
 4. The ECO's route has not finished on the top. Its first iteration visits
    every one of the top's 6,670 worker boxes whatever the ECO changed,
    1 h 54 min on four threads and about 50 min on eight, and 81% of its
@@ -146,7 +147,7 @@ simulation passes on both levels.
 | Coverage, in CI | top 99.72% of lines and 99.53% of branches, lane 100% |
 | Murphi models (`make model`) | 6 of 6 expected outcomes |
 | Lane, current design | `SIGNOFF PASS` (run 56, commit 0664b71) |
-| Top, current design | detail-routed by `make`, no ECO; 6 of the 10 routed items run pass (run 69) |
+| Top, current design | detail-routed by `make` without router markers, no ECO; 7 of the 10 routed items run pass (run 71) |
 | `signoff run --early` | passes on the placed lane and on the top's synthesized netlist (CI on commit 25b2d91) |
 | Own checks | lane hold tally 4.73% by cause, SLVT 4.77% and scan shift pass (run 56); flat timing fails on run 65's top (run 67); the top's checks need the signed-off top |
 | Hand-off views | written only for the design before commit 863e113 |
