@@ -94,7 +94,11 @@ Open, with what is known of each:
    hold -12.9 ps after repair, whose log counts 40 hold buffers against
    1,802 in run 71). Run 75 was not detail-routed, and five of
    column 2's gate groups came out of its full route up to 90 ps late,
-   which puts the latest register at 722 ps.
+   which puts the latest register at 722 ps. For the scheduler's lane 6
+   gate the delay sits on the gate branch's net to the first pad of the
+   gate's chain (`clock_pad_287`: 134.9 ps of wire and cell in run 75's
+   global route, 83.4 ps in run 71's, on the estimate with the trunk rule
+   off), which has not been traced further.
 2. Port skew, 103.0 ps against 44.4 ps in run 71 and 54.7 ps in run 69
    (the column 0 reset copy early). The tree stage hung that register straight on an upper branch
    net; it now pads every port register that is a pad or more early
