@@ -62,7 +62,7 @@ Closed:
 - Lane: every sign-off item, with func setup +24.3 ps and hold +5.4 ps
   extracted, IR 0.314%, hold buffers 4.73% and SLVT 4.77% (run 56).
 - RTL, benches, mutants, coverage and formal proofs at both levels (CI
-  12 of 12 on commit 25b2d91).
+  12 of 12 on commit 1f31f68).
 - Top, on the make-built route of run 71: placement, grid, macros, LVS,
   parasitics, routing (no marker) and IR (0.81% on VSS, 1.12% with the
   lane against 3%) pass.
@@ -82,8 +82,8 @@ Open, with what is known of each:
    misses at lane pins, which the lane models of run 70 now show. Its
    global route stage read setup -81.7 ps and hold -31.1 ps although its
    repairs ended at -5.9 and +10.0 ps on their own view; run 69 lost as
-   much between the same two points (-24.7 / +10.0 to -62.3 / -35.3 ps). The setup is lost at the hold repair and the
-   legalization after it, which the repair's own view does not see, and a
+   much between the same two points (-24.7 / +10.0 to -62.3 / -35.3 ps).
+   The setup is lost at the hold repair and the legalization after it, which the repair's own view does not see, and a
    second repair pass recovers 15.5 ps of it only (run 76). Most of the
    hold misses come from clock skew: the tree stage reads each 100 um
    trunk hop about 14 ps fast, so after routing the east branches arrived
@@ -100,14 +100,14 @@ Open, with what is known of each:
    global route, 83.4 ps in run 71's, on the estimate with the trunk rule
    off), which has not been traced further.
 2. Port skew, 103.0 ps against 44.4 ps in run 71 and 54.7 ps in run 69
-   (the column 0 reset copy early). The tree stage hung that register straight on an upper branch
-   net; it now pads every port register that is a pad or more early
+   (the column 0 reset copy early). The tree stage hung that register
+   straight on an upper branch net; it now pads every port register that is a pad or more early
    (commit 3a901d5, run 73: 63.5 to 19.3 ps at SS at the tree stage), and
    run 75's rebalance pads them again at global route. Not routed yet.
 3. Slew: 419 pins in run 71, the worst three at 0.895 ns on one net that
    the global route stage's setup repair drove with a BUFx24 over some 280
-   um, the rest mostly the scan enable tree, which the stage `5_4_scan`
-   buffers, and functional nets that the ECO repairs. The M3 marker that
+   um; 230 of them are scan enable pins, which the stage `5_4_scan`
+   buffers, and the rest functional nets for the ECO's repair. The M3 marker that
    runs 59, 65 and 69 left beside the trunk is gone since the trunk
    buffers' outputs are kept clear of the M5 straps (run 71).
 4. The ECO's route has not finished on the top. Its first iteration visits
@@ -116,8 +116,8 @@ Open, with what is known of each:
    17,483 markers lie on the repair's own nets (run 72). The release of
    nets at gcell edges is still needed (DRT-1231 without it), and holding
    the untouched nets shortens the iteration by a third only. A top whose
-   global route stage is closer to closure (run 75) leaves the ECO less
-   to route. A rebuild from an empty folder does not fit into six hours.
+   global route stage is closer to closure (run 75) should leave the ECO
+   less to route, which has not been measured. A rebuild from an empty folder does not fit into six hours.
 5. Flat timing of the current design fails (run 67): flat setup and hold
    repeat the top's worst paths, and into the lanes it found misses at FF
    that the old lane model hid (time of day -8.9 ps, egress data -5.2 ps).
@@ -146,13 +146,13 @@ simulation passes on both levels.
 | Item | State |
 |---|---|
 | RTL, both levels | complete; changed after the freeze at bd25d73 in 863e113 and c1be0b3, each naming its report |
-| Benches (`signoff --only lock,design,bench`) | pass at both levels (CI on commit 25b2d91) |
+| Benches (`signoff --only lock,design,bench`) | pass at both levels (CI on commit 1f31f68) |
 | Mutants | top 28 of 30 and 20 of 20 (commit 054feac), lane 29 of 30 and 20 of 20 (commit 4dc852b); the top's two survivors and the lane's one are proven to change no output (`tests/formal/`) |
 | Coverage, in CI | top 99.72% of lines and 99.53% of branches, lane 100% |
 | Murphi models (`make model`) | 6 of 6 expected outcomes |
 | Lane, current design | `SIGNOFF PASS` (run 56, commit 0664b71) |
 | Top, current design | detail-routed by `make` without router markers, no ECO; 7 of the 10 routed items run pass (run 71) |
-| `signoff run --early` | passes on the placed lane and on the top's synthesized netlist (CI on commit 25b2d91) |
+| `signoff run --early` | passes on the placed lane and on the top's synthesized netlist (CI on commit 1f31f68) |
 | Own checks | lane hold tally 4.73% by cause, SLVT 4.77% and scan shift pass (run 56); flat timing fails on run 65's top (run 67); the top's checks need the signed-off top |
 | Hand-off views | written only for the design before commit 863e113 |
 
@@ -266,9 +266,9 @@ levels, line and branch coverage, the reference-model self-test, the hold
 tally's hand-made case, every formal proof against its expected outcome,
 `signoff run --early` on both levels, the lane flow through placement, and
 the floorplan and scan check. It passed 12 of 12 steps in a fresh clone of
-the tree of commit 25b2d91, with an empty home folder, in 21 minutes on
-eight threads beside a detailed route on eight more (14 minutes alone on
-commit a59879e). `make` rebuilds every result from the
+the tree of commit 1f31f68, with an empty home folder, in 18 minutes on
+eight threads beside a straps, scan and sign-off run on four more (14
+minutes alone on commit a59879e). `make` rebuilds every result from the
 committed files, `make lane-final top-final` builds both levels to GDS, and
 `make signoff` runs the sign-off command and the own checks after them.
 `build/` holds all outputs. A make that is stopped resumes from the last
