@@ -62,7 +62,7 @@ Closed:
 - Lane: every sign-off item, with func setup +24.3 ps and hold +5.4 ps
   extracted, IR 0.314%, hold buffers 4.73% and SLVT 4.77% (run 56).
 - RTL, benches, mutants, coverage and formal proofs at both levels (CI
-  12 of 12 on commit 1f31f68).
+  12 of 12 on commits 1f31f68 and 8d5f049).
 - Top, on the make-built route of run 71: placement, grid, macros, LVS,
   parasitics, routing (no marker) and IR (0.81% on VSS, 1.12% with the
   lane against 3%) pass.
