@@ -42,8 +42,9 @@ estimate.
 
 The repair of slew and long wires added 2,529 buffers on 1,235 nets and
 took setup to -284.1 ps. Between the repairs' end and the report the
-stage lost 76 ps of setup and 41 ps of hold, as run 69 did; run 76 traces
-the setup to the hold repair and the legalization after it. The hold
+stage lost 76 ps of setup and 41 ps of hold, as run 69 did; run 76 finds
+the setup lost on wires of buffers that the setup repair inserted, which
+the repairs' own view reads shorter. The hold
 repair logged 1,802 buffers and left 3,034 new cells named ``hold*``.
 
 2 Detailed route
@@ -94,7 +95,8 @@ run 69.
    PASS  routing      6 of 6 items passed, 576 s
 
 The worst setup path now starts at ``u_playout.phase_reg``, the start of
-the scheduler paths that run 76 found losing setup at the hold repair.
+the scheduler paths on which run 76 found the setup repair's buffers at
+the ends of long wires.
 The three worst slew pins are sinks of ``net25743``, driven by a BUFx24
 that the global route stage's setup repair added (``rebuffer25743``) and
 routed over some 280 um from x = 400 um to x = 238 um on M2 to M7 with

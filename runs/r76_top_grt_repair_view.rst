@@ -36,14 +36,20 @@ SS and FF over all path groups at each point (ps).
    After the second repair, fresh estimate   -127.9 +9.9
    ========================================= ====== =====
 
-The repair of long wires and slew keeps its view. The loss comes with the
-hold repair and the legalization that follows it: the repair's own view
-reads setup unchanged at -8.9 ps, while the fresh estimate reads -143.4 ps
-at ``u_playout.u_scheduler.gen_lane[4].count[4]_reg/D``, one of the
+The repair of long wires and slew keeps its view. The loss shows between
+the repairs' own view and the fresh estimate after both timing repairs,
+the legalization and the incremental route: the repairs read setup
+unchanged at -8.9 ps, while the fresh estimate reads -143.4 ps at
+``u_playout.u_scheduler.gen_lane[4].count[4]_reg/D``, one of the
 scheduler paths from ``u_playout.phase_reg`` that run 71's stage report
-also lists. Legalization after the hold repair moved cells by up to
-20.4 um. A second repair on the fresh estimate recovers 15.5 ps of setup
-only, and its own view then agrees with the fresh estimate within 4 ps.
+also lists. On that path two buffers that the setup repair added
+(``rebuffer25708`` and ``rebuffer25707``) sit at the ends of wires that
+the fresh estimate reads at 70.7 and 91.0 ps, with 214.7 and 273.9 ps of
+slew at their inputs. Run 71's worst slew pins sit on such a net as well
+(``rebuffer25743``). Legalization after the hold repair moved cells by up
+to 20.4 um. A second repair on the fresh estimate recovers 15.5 ps of
+setup only, and its own view then agrees with the fresh estimate within
+4 ps.
 
 The hold repair logged 6 inserted buffers in this session, although hold
 moved from -40.2 to -4.2 ps, and run 71's logged 1,802 while 3,034 new
@@ -53,15 +59,17 @@ of buffers that the repair leaves in the database.
 2 Cause, so far
 ===============
 
-The hold repair's view does not see the setup cost of its buffers on
-paths that share nets with hold-critical ones, or of the legalization
-that moves them. Which of the two dominates was not separated. A second
-repair pass does not mend it, so the stage keeps one pass.
+The repairs' view does not see the wires of the buffers that the setup
+repair inserts as the fresh estimate does. Whether those nets are routed
+long by the incremental route, or the buffers are moved away by the
+legalization, or the repairs estimate them on shorter wires, was not
+separated, and neither was the hold repair's share. A second repair pass
+does not mend it, so the stage keeps one pass.
 
 3 Not checked
 =============
 
 No fresh estimate was taken between the setup repair and the hold repair,
-and the paths that lost setup were not traced cell by cell. Thread count
+and only the worst path was traced cell by cell. Thread count
 differed from the make build (three against four), and the hold repair
-inserted a different number of buffers there. Nothing was detail-routed.
+logged a different number of buffers there. Nothing was detail-routed.

@@ -83,8 +83,9 @@ Open, with what is known of each:
    global route stage read setup -81.7 ps and hold -31.1 ps although its
    repairs ended at -5.9 and +10.0 ps on their own view; run 69 lost as
    much between the same two points (-24.7 / +10.0 to -62.3 / -35.3 ps).
-   The setup is lost at the hold repair and the legalization after it, which the repair's own view does not see, and a
-   second repair pass recovers 15.5 ps of it only (run 76). Most of the
+   On the worst path the setup is lost on the wires of buffers that the
+   setup repair inserted, which the repairs' own view reads shorter, and
+   a second repair pass recovers 15.5 ps of it only (run 76). Most of the
    hold misses come from clock skew: the tree stage reads each 100 um
    trunk hop about 14 ps fast, so after routing the east branches arrived
    up to 48 ps late (run 74). The sign-off extraction gives the ruled
