@@ -91,6 +91,7 @@ its record says otherwise. A dash means the stage did not produce the figure.
    74   ctu_top  clock arrivals     -         -         -        -         -      -           r74_top_trunk_estimate.rst
    75   ctu_top  global route       -43.0     -322.5    -12.9    0         -      7,944       r75_top_grt_rebalance.rst
    76   ctu_top  global route       -127.9    -         +9.9     0         -      -           r76_top_grt_repair_view.rst
+   77   ctu_top  global route       -34.6     -         -        0         -      -           r77_top_grt_no_buffering.rst
    ==== ======== ================== ========= ========= ======== ========= ====== =========== ========================
 
 Run 8 was stopped in the sixth iteration of detailed routing; its DRC
@@ -244,6 +245,9 @@ it was not detail-routed.
 Run 76 is run 71's global route stage again with fresh estimates
 between its repairs and a second repair pass, on three threads in a
 scratch folder; its figures are after the second pass.
+Run 77 is the global route stage on run 73's tree with the setup repair
+not buffering, on four threads in a scratch folder; its WNS is the fresh
+estimate after the setup repair.
 
 The top's area counts its own cells only; the eight lanes and sixteen macros
 are placed as blocks.

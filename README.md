@@ -55,7 +55,7 @@ fails the sign-off command on setup, hold, slew and port skew before its
 ECO; the ECO's route does not finish on the top in a session (run 72).
 Figures name their run; the run table in `runs/README.rst` gives each
 run's commit and folder, and the figures of this README come from runs 18
-to 76 there.
+to 77 there.
 
 Closed:
 
@@ -85,7 +85,10 @@ Open, with what is known of each:
    much between the same two points (-24.7 / +10.0 to -62.3 / -35.3 ps).
    On the worst path the setup is lost on the wires of buffers that the
    setup repair inserted, which the repairs' own view reads shorter, and
-   a second repair pass recovers 15.5 ps of it only (run 76). Most of the
+   a second repair pass recovers 15.5 ps of it only (run 76). With the
+   setup repair not buffering, its view and the fresh estimate agree
+   within 8.5 ps (-26.1 and -34.6 ps, run 77); the flow does not use that
+   yet, and its hold repair was not measured. Most of the
    hold misses come from clock skew: the tree stage reads each 100 um
    trunk hop about 14 ps fast, so after routing the east branches arrived
    up to 48 ps late (run 74). The sign-off extraction gives the ruled
@@ -130,7 +133,10 @@ Open, with what is known of each:
 
 The main build's top (run 71) was built from the flow of commit f1f0b78
 on the lane models of run 70. The flow changes of runs 73 and 75 rebuild
-the top from its tree stage on the next `make`.
+the top from its tree stage on the next `make`; a make build of commit
+8d69361 in another folder has reached the end of its global route stage
+with run 75's figures (setup -43.0 ps, hold -12.9 ps, hold buffers
+4.68%).
 
 The history of the design before commit 863e113 (runs 18 to 44) is kept in
 the targets table below and in `runs/`. The RTL changed after its freeze
