@@ -27,20 +27,23 @@ tree.
    After the full global route, setup           -351.4     -803.9
    After repair_design, fresh estimate, setup   -182.0     -285.1
    After setup repair, repair's view            -26.1      -8.9
-   Fresh estimate after the setup repair        -34.6      -143.4 (after
-                                                           hold repair too)
+   Fresh estimate after the setup repair        -34.6      -
+   After hold repair, repair's view, setup      -34.5      -8.9
+   After hold repair, repair's view, hold       +10.0      -4.2
+   After hold repair, fresh estimate, setup     -47.5      -143.4
+   After hold repair, fresh estimate, hold      -14.6      -1.7
    ============================================ ========== ===========
 
 Without buffering the setup repair's own view and the fresh estimate
 agree within 8.5 ps, where with buffering they differed by 134.5 ps. The
-buffers that the setup repair inserts are therefore where the stage loses
-its setup.
+buffers that the setup repair inserts are therefore where the stage lost
+most of its setup in run 76. The hold repair still moves both figures
+between its view and the fresh estimate, by 13.0 ps of setup and 24.6 ps
+of hold.
 
 2 Not checked
 =============
 
-The two runs started from different trees, and run 76's fresh estimate
-came after the hold repair as well. The hold repair of run 77 had not
-finished when this record was written, so hold, the hold buffers and the
-combination with run 75's rebalance are not known. The flow was not
-changed.
+The two runs started from different trees. The hold buffers of run 77
+were not counted, and its combination with run 75's rebalance is not
+known. The flow was not changed.

@@ -87,8 +87,9 @@ Open, with what is known of each:
    setup repair inserted, which the repairs' own view reads shorter, and
    a second repair pass recovers 15.5 ps of it only (run 76). With the
    setup repair not buffering, its view and the fresh estimate agree
-   within 8.5 ps (-26.1 and -34.6 ps, run 77); the flow does not use that
-   yet, and its hold repair was not measured. Most of the
+   within 8.5 ps (-26.1 and -34.6 ps, run 77), and after its hold repair
+   the fresh estimate reads -47.5 ps and hold -14.6 ps; the flow does not
+   use that yet. Most of the
    hold misses come from clock skew: the tree stage reads each 100 um
    trunk hop about 14 ps fast, so after routing the east branches arrived
    up to 48 ps late (run 74). The sign-off extraction gives the ruled
