@@ -27,9 +27,9 @@ Global route was not run.
 Port skew was measured by a script of this run, kept outside the
 repository. It loads SS, TT and FF in one OpenROAD session, reads the func
 SDC with the tree built and estimates placement parasitics. Each
-register's latency comes from ``clock_arrival::latencies`` of the sign-off
-command's SDC helper, and port registers are counted as the command counts
-them: registers that capture from a data input outside a delay exception,
+register's latency was read by a routine of the sign-off command itself,
+which the script called, and port registers are counted as ``signoff help
+clocks`` describes them: registers that capture from a data input outside a delay exception,
 and registers that launch to an output with a delay. Both the unchanged
 and the changed tree hold 312 port registers, as run 69's sign-off did.
 The script fails on the unchanged tree (63.5 ps at SS). On run 69's routed
