@@ -50,12 +50,12 @@ The design is **not signed off**. The lane partition `ctu_lane` is signed
 off (`SIGNOFF PASS`, run 56, built by `make` at commit 0664b71), and its
 ECO stage, run again by `make` after a change to the ECO script, wrote
 the same database byte for byte. The top `ctu_top` is detail-routed by
-`make` on the lane models of run 70 without a router marker (run 71), and
-fails the sign-off command on setup, hold, slew and port skew before its
-ECO; the ECO's route does not finish on the top in a session (run 72).
-Figures name their run; the run table in `runs/README.rst` gives each
-run's commit and folder, and the figures of this README come from runs 18
-to 77 there.
+`make` from the flow of commit f1f0b78 on the lane models of run 70
+without a router marker (run 71), and fails the sign-off command on
+setup, hold, slew and port skew before its ECO; the ECO's route does not
+finish on the top in a session (run 72). Figures name their run; each
+run's record in `runs/` names the commit it ran, and the figures of this
+README come from runs 18 to 77 there.
 
 Closed:
 
