@@ -92,6 +92,7 @@ its record says otherwise. A dash means the stage did not produce the figure.
    75   ctu_top  global route       -43.0     -322.5    -12.9    0         -      7,944       r75_top_grt_rebalance.rst
    76   ctu_top  global route       -127.9    -         +9.9     0         -      -           r76_top_grt_repair_view.rst
    77   ctu_top  global route       -34.6     -         -        0         -      -           r77_top_grt_no_buffering.rst
+   78   ctu_top  clock tree         +0.3      0.0       +1.6     -         -      7,373       r78_top_clock_insertion.rst
    ==== ======== ================== ========= ========= ======== ========= ====== =========== ========================
 
 Run 8 was stopped in the sixth iteration of detailed routing; its DRC
@@ -248,6 +249,11 @@ scratch folder; its figures are after the second pass.
 Run 77 is the global route stage on run 73's tree with the setup repair
 not buffering, on four threads in a scratch folder; its WNS is the fresh
 estimate after the setup repair.
+Run 78 takes the core clock's arrivals apart on the tree and global route
+stages of the make build at commit 8d69361 and on run 71's route with its
+SS extraction, in sessions of one thread. Its row is a trial tree stage
+(the lane muxes fed from the trunk) on that build's placement, in a clone
+on one thread, with placement parasitics. The change was not kept.
 
 The top's area counts its own cells only; the eight lanes and sixteen macros
 are placed as blocks.
