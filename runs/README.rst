@@ -93,6 +93,7 @@ its record says otherwise. A dash means the stage did not produce the figure.
    76   ctu_top  global route       -127.9    -         +9.9     0         -      -           r76_top_grt_repair_view.rst
    77   ctu_top  global route       -34.6     -         -        0         -      -           r77_top_grt_no_buffering.rst
    78   ctu_top  clock tree         +0.3      0.0       +1.6     -         -      7,373       r78_top_clock_insertion.rst
+   79   ctu_top  global route       -93.5     -437.7    -11.7    0         -      7,938       r79_top_grt_rebalance_no_buffering.rst
    ==== ======== ================== ========= ========= ======== ========= ====== =========== ========================
 
 Run 8 was stopped in the sixth iteration of detailed routing; its DRC
@@ -254,6 +255,9 @@ stages of the make build at commit 8d69361 and on run 71's route with its
 SS extraction, in sessions of one thread. Its row is a trial tree stage
 (the lane muxes fed from the trunk) on that build's placement, in a clone
 on one thread, with placement parasitics. The change was not kept.
+Run 79 is the global route stage of the make build of commit 8d69361
+with the setup repair not buffering, by make on four threads in a clone
+with that one change; the change was not kept.
 
 The top's area counts its own cells only; the eight lanes and sixteen macros
 are placed as blocks.
