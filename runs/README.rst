@@ -254,7 +254,8 @@ Run 78 takes the core clock's arrivals apart on the tree and global route
 stages of the make build at commit 8d69361 and on run 71's route with its
 SS extraction, in sessions of one thread. Its row is a trial tree stage
 (the lane muxes fed from the trunk) on that build's placement, in a clone
-on one thread, with placement parasitics. The change was not kept.
+on one thread, with placement parasitics. Its global route stage ran on
+two threads and was stopped after the rebalance. The change was not kept.
 Run 79 is the global route stage of the make build of commit 8d69361
 with the setup repair not buffering, by make on four threads in a clone
 with that one change; the change was not kept.

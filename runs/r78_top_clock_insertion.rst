@@ -321,6 +321,40 @@ sets the target. Of the 56 port registers padded, 55 are the east
 fabric's (``free_4``), which the lower target left a pad ahead of the
 mean. In shift mode lane 2's ``rx_clk`` and ``tx_clk`` now reach its
 pins 14.3 ps after ``clk_core`` at FF, since the match is made at SS.
+The trial's ``4_cts.odb`` then went through the global route stage of
+``flow/ctu_top/route.tcl`` on two threads, with the final lane views. The
+stage was stopped after its rebalance had written
+``5_1_grt_balance.rpt``, before the repairs, so no ``5_1_grt.odb`` was
+kept. The table below compares that report with the make build's (group
+means on the global-route estimate with the rule off, with derates).
+
+.. table:: Rebalance at global route, flow of 8d69361 and trial (ps)
+
+   ============================================ ================ ================
+   Figure                                       8d69361          Trial
+   ============================================ ================ ================
+   Extra congestion iterations, full route      13               49
+   Overflow, full route                         0                0
+   Target, the latest free branch               668.4            643.4
+   Latest group, before and after               757.0            680.0
+   Latest lane group, pin + 293.5               715.7 (lanes_3)  662.9 (lanes_3)
+   Mean register, after                         670.2            642.4
+   Group spread, after                          112.8            77.5
+   Port register offsets, after                 -15.6 / +31.0    -15.2 / +19.6
+   Pads added                                   91               85
+   Setup WNS before repair, stage's estimate    -351.4           -2,445.7
+   ============================================ ================ ================
+
+The target and the mean fell by 25.0 and 27.8 ps. The latest group fell
+by 77.0 ps, but most of that is the route's: column 2's gate groups came
+out of the trial's route at most 36.6 ps above the target (the
+scheduler's lane 2 head tags), against 88.6 ps in the make build. The
+full route needed 49 extra iterations against 13, and one data net left
+it with a 5.9 ns slew and 1,953 ps of wire (into ``place18006`` on the
+paths from ``u_tod.lead[1]_reg``), which sets the setup figure before
+repair. Whether the six new ruled scan nets
+cause the congestion was not traced.
+
 The trial commit is 35d625c on a branch of the scratch clone, and the
 flow in this repository is unchanged.
 
@@ -336,7 +370,8 @@ estimated from the figures of this run.
    #  Change                                   Stage          Estimated gain           Basis
    == ======================================== ============== ======================== ========================================
    1  Lane mux scan inputs fed from the trunk  tree           45 ps at the tree stage, section 6, lane 3's match pad 37.6 ps
-      ahead of the lane's branch (trial)                      about 33 ps routed       routed, trunk up to 12.5 ps slower
+      ahead of the lane's branch (trial)                      25 ps on the target at   routed, trunk up to 12.5 ps slower
+                                                              global route
    2  The lane's ungated register tree without lane clock     up to 31 ps on every     latest lane register 293.5 ps against a
       its over-balance                         stage, lane    lane register, and on    mean of 262.1 ps, behind three delay
                                                rebuilt        the target with it       buffers (section 1)
@@ -380,9 +415,11 @@ that rebalance as well.
 8 Not checked
 =============
 
-- The trial tree was not routed, and neither it nor any database of this
-  run went through ``checks/clock_tree.tcl`` or the sign-off command.
-  Its gain after routing is an estimate.
+- The trial was taken to its global route stage's rebalance only, and
+  not detail-routed. Neither it nor any database of this run went
+  through ``checks/clock_tree.tcl`` or the sign-off command, so its gain
+  after routing is an estimate. Its route's congestion (49 extra
+  iterations) and the 5.9 ns slew net were not followed.
 - The lane registers are taken as the lane pin plus the lane's own
   insertion (293.5 ps latest, 236.4 ps earliest), not timed flat with the
   lane's netlist and SPEF, so the effect of the pin's slew on the lane's
