@@ -98,6 +98,7 @@ proc pad_pin {iterm count master} {
     set name clock_pad_[incr ::pad_count]
     set inst [odb::dbInst_create $block $master $name]
     set net  [odb::dbNet_create $block ${name}_out]
+    $net setSigType CLOCK
     [$inst findITerm A] connect [$iterm getNet]
     $iterm disconnect
     $iterm connect $net

@@ -230,19 +230,13 @@ if {$step eq "tree"} {
     }
   }
 
-  # Trunk and lane branches are five times the minimum width on M5 to M7
-  # (0.120 um on M5 and 0.160 um on M6 and M7, which the width tables and
-  # the deck allow) and the minimum width below, at twice the minimum
-  # spacing. Every clock net above the leaves is routed on M5 to M7
-  # (clock_layers), so the wide wires never meet a narrower wire of their
-  # net on one layer, where the deck flags a bend (AUX.3) and the router a
-  # shape that is not a rectangle. The router puts the vertical runs on M5
-  # first, which is why M5 carries the rule too (run 53). The parasitics
-  # estimate scales every wire of a rule by its first layer, M1, on which
-  # nothing is routed, so M1 carries the factor of five for the estimate
-  # (run 48: the last trunk buffer read 331.0 ps at SS without it and
-  # 237.3 ps with it).
-  create_ndr -name clock_trunk -width {M1 *5 M2:M4 *1 M5:M7 *5 M8:Pad *1} -spacing {*2}
+  # Trunk and lane branches are routed at the minimum width and twice the
+  # minimum spacing. The sign-off extraction gives a wider wire the default
+  # width's resistance (run 75), so the five-fold width that the rule had on
+  # M5 to M7 only took tracks there. The placement estimate scales every wire
+  # of a rule by its first layer, M1, on which only the pin access is drawn,
+  # so M1 keeps the factor of five for the tree's estimate (run 48).
+  create_ndr -name clock_trunk -width {M1 *5 M2:Pad *1} -spacing {*2}
   foreach net [concat [list $root_net] $trunk_nets [dict values $lane_nets]] {
     assign_ndr -ndr clock_trunk -net [$net getName]
   }
