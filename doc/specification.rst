@@ -912,7 +912,7 @@ function.
 
 The core clock root (the scan mux of ``top_clock_reset``) sits at the west
 end of the south strip, beside the southwest corner where ``clk_core`` and
-``scan_clk`` enter. A placed trunk of buffers on a wide-wire rule runs
+``scan_clk`` enter. A placed trunk of buffers on a spacing rule runs
 east along the south strip, with one buffer per macro group whose branches
 rise over the macros on M7 to the north strip, and one branch for the east
 logic. Each lane has a branch of its own from its column's trunk buffer. It
@@ -927,12 +927,12 @@ insertion delay at the slow corner and at most 100 ps of skew. The northeast
 lane is the farthest load, about 640 um of trunk and branch from the root,
 and the nearer loads are delayed to match it.
 
-The kit's width tables admit 1, 5, 9 and more times the minimum width on
-every metal, so a double-width wire cannot be drawn, and M4 to M7 allow no
-bend in a wide wire. The trunk's rule is five times the minimum width on M6
-and M7 (0.160 um) and the minimum width below, at twice the minimum spacing,
-and every clock net above the leaves is routed on M6 and M7, so that the
-wide wires stay on those two layers. The registers behind each clock gate
+The trunk and the lane branches are drawn at the minimum width and twice
+the minimum spacing, and every clock net above the leaves is routed on M5
+to M7. The kit's width tables admit 1, 5, 9 and more times the minimum
+width, but the sign-off extraction gives a wider wire the resistance of the
+default width, so a wide trunk only takes tracks on the clock layers (runs
+75 and 80). The registers behind each clock gate
 are clustered into leaves of at most 12 within 15 um before the tree is
 built, which keeps the clock-pin slew within 60 ps at TT.
 
