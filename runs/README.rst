@@ -95,6 +95,7 @@ its record says otherwise. A dash means the stage did not produce the figure.
    78   ctu_top  clock tree         +0.3      0.0       +1.6     -         -      7,373       r78_top_clock_insertion.rst
    79   ctu_top  global route       -93.5     -437.7    -11.7    0         -      7,938       r79_top_grt_rebalance_no_buffering.rst
    80   ctu_top  global route       -80.1     -1,777    -59.8    0         -      7,983       r80_top_trunk_rule_width.rst
+   81   ctu_top  sign-off items     -55.7     -4,929    -32.2    0         5      7,955       r81_top_make_route_8d69361.rst
    ==== ======== ================== ========= ========= ======== ========= ====== =========== ========================
 
 Run 8 was stopped in the sixth iteration of detailed routing; its DRC
@@ -264,6 +265,8 @@ Run 80 is the tree and global route stages of commit 04449da by make on
 four threads in a clone, from the placement of the make build of 8d69361;
 its figures are on the global-route estimate, whose rules now carry no
 width above M1, and its hold is the worst at FF.
+Run 81 is the make-built route of commit 8d69361 with the sign-off
+items on its scan stage, before its ECO; its hold is the worst at FF.
 
 The top's area counts its own cells only; the eight lanes and sixteen macros
 are placed as blocks.

@@ -12,19 +12,20 @@ probe cells and slews the offset by at most a configured step per update.
 The block is built in ASAP7 at 1.125 GHz as two levels: the lane partition
 `ctu_lane`, hardened once and placed eight times, and the top `ctu_top`.
 
-![Routed top of run 71: lanes (blue), playout macros (red), the top's cells (green), M7 straps (grey) and the core clock's trunk, branch and pad wires (orange)](runs/ctu_top_route.png)
+![Routed top of run 81 before its ECO: lanes (blue), playout macros (red), the top's cells (green), M7 straps (grey) and the core clock's trunk, branch and pad wires (orange)](runs/ctu_top_route.png)
 
 ## Targets and results
 
 The table below gives each target against the last measured figure of the
 design before commit 863e113 (runs 18 to 44, routed and signed off with the
 command) and of the current design (the lane signed off by the command in
-run 56, the top detail-routed by `make` without ECO in run 71, and both
-read flat in run 67).
+run 56 at commit 0664b71, the top detail-routed by `make` from the flow of
+commit 8d69361 in run 81, read by the sign-off command before its ECO, and
+both levels read flat in run 67 on the top of run 65, flow of commit 1a2689b).
 
 | Target | Limit | Design of bd25d73, routed | Current design | Runs |
 |---|---|---|---|---|
-| clk_core period, each level | 888 ps | lane +1.6 ps, top -53.6 ps at SS (extracted, sign-off runs) | lane +24.3 ps at SS (extracted, sign-off run); top -97.7 ps at SS extracted without ECO (run 71; run 69 -82.9 ps, and -11.3 ps after its ECO's repair on estimates, the ECO's route not finished) | 39, 41, 56, 69, 71 |
+| clk_core period, each level | 888 ps | lane +1.6 ps, top -53.6 ps at SS (extracted, sign-off runs) | lane +24.3 ps at SS (extracted, sign-off run); top -55.7 ps at SS extracted before its ECO (run 81; +1.5 ps after the ECO's repair on estimates, its route not finished; run 71 -97.7 ps) | 39, 41, 56, 71, 81 |
 | clk_core period, flat | 888 ps | -100.4 ps at SS (time of day into lane 4) | -146.5 ps at SS (top of run 65 without ECO; worst boundary path -28.7 ps) | 44, 67 |
 | throughput, `bench_cycles_per_cell` | at most 4.0 | 4.000 | 4.000 | bench `test=workload` |
 | lane size | 24,000 cells planned | 19,963 synthesized, 23,536 routed | 19,983 synthesized, 23,461 routed (fill and taps aside) | 18, 54 |
@@ -35,11 +36,11 @@ read flat in run 67).
 | top channels | at most 12 um | 11.97 um | same floorplan | 11 |
 | clk_core insertion, flat | at most 600 ps | 571.0 ps at SS | 669.2 ps at SS, 451.2 ps at FF (top of run 65 without ECO, extracted) | 41, 67 |
 | clk_core skew, flat | at most 100 ps | 83.7 ps at SS | 151.8 ps at SS, 149.7 ps at FF, both ends top registers (top of run 65); lane 50.0 ps over its own registers | 54, 67 |
-| hold buffers | 8% lane, 10% top | lane 4.99%, top 7.44% | lane 4.73% (boundary 0.67, PCS 0.82, scan 0.34, others 2.90); top 5.00% at global route (run 71; run 69 4.05%, and 4.98% after its ECO's repair) | 18, 41, 56, 69, 71 |
-| SLVT cells | at most 25% | lane 5.37%, top 2.71% | lane 4.77%, top 2.72% at global route | 18, 41, 56, 71 |
-| static IR drop | 0.5% lane, 2.5% top, 3% together | lane 0.26%, top 4.69% | lane 0.314%; top 0.81% on VSS, 0.76% on VDD (sign-off command's ir item, make-built route without ECO); 1.12% together | 39, 41, 56, 71 |
-| clock-pin slew at TT | at most 60 ps | 82.6 ps (top) | lane passes the command's clocks item; the top's clocks item fails only on port skew (103.0 ps against 44.4 ps, run 71) | 41, 54, 71 |
-| setup and hold, extracted, both modes | 0 ps | lane shift hold -31.2 ps, top shift output hold -191.9 ps, flat shift hold -259.0 ps at SS | lane met in both modes (setup +24.3 ps, hold +5.4 ps at FF, +13.2 ps at TT, +27.3 ps at SS); top setup -97.7 ps, hold -10.3 / -19.3 / -29.5 ps at SS / TT / FF without ECO (run 71); on run 69 the ECO's repair reached setup -11.3 ps and hold +5.0 ps on estimates; flat hold -61.0 ps at FF on run 65's top | 39, 41, 56, 67, 69, 71 |
+| hold buffers | 8% lane, 10% top | lane 4.99%, top 7.44% | lane 4.73% (boundary 0.67, PCS 0.82, scan 0.34, others 2.90); top 4.67% before its ECO (run 81: macro inputs 0.04, lane boundary 1.56, PCS 0, scan 0.96, others 2.11; the ECO adds 895 hold buffers) | 18, 41, 56, 71, 81 |
+| SLVT cells | at most 25% | lane 5.37%, top 2.71% | lane 4.77%, top 2.44% before its ECO | 18, 41, 56, 81 |
+| static IR drop | 0.5% lane, 2.5% top, 3% together | lane 0.26%, top 4.69% | lane 0.314%; top 0.81% on VSS, 0.76% on VDD (sign-off command's ir item, make-built route without ECO, run 71; 0.83% in run 81); 1.12% together | 39, 41, 56, 71, 81 |
+| clock-pin slew at TT | at most 60 ps | 82.6 ps (top) | lane passes the command's clocks item; the top's clocks item passes before its ECO (54.2 ps, port skew 34.6 ps against 44.4 ps, run 81; run 71 failed on port skew at 103.0 ps) | 41, 54, 71, 81 |
+| setup and hold, extracted, both modes | 0 ps | lane shift hold -31.2 ps, top shift output hold -191.9 ps, flat shift hold -259.0 ps at SS | lane met in both modes (setup +24.3 ps, hold +5.4 ps at FF, +13.2 ps at TT, +27.3 ps at SS); top setup -55.7 ps, hold -3.8 / -17.1 / -32.2 ps at SS / TT / FF before its ECO (run 81), and +1.5 ps and +5.0 ps after the ECO's repair on estimates; flat hold -61.0 ps at FF on run 65's top | 39, 41, 56, 67, 81 |
 
 The top's figures rest on the typical-only model of the SRAM macro and are
 estimates.
@@ -49,27 +50,33 @@ estimates.
 The design is **not signed off**. The lane partition `ctu_lane` is signed
 off (`SIGNOFF PASS`, run 56, built by `make` at commit 0664b71), and its
 ECO stage, run again by `make` after a change to the ECO script, wrote
-the same database byte for byte. The top `ctu_top` is detail-routed by
-`make` from the flow of commit f1f0b78 on the lane models of run 70
-without a router marker (run 71), and fails the sign-off command on
-setup, hold, slew and port skew before its ECO; the ECO's route does not
-finish on the top in a session (run 72). Figures name their run; each
-run's record in `runs/` names the commit it ran, and the figures of this
-README come from runs 18 to 77 there.
+the same database byte for byte. The top `ctu_top` of commit 8d69361 is
+detail-routed by `make` with 4 router markers left at the route's
+iteration cap (run 81). Before its ECO it fails the sign-off command on
+setup, hold and slew, and passes the clocks item, port skew included.
+Its ECO's repair steps read setup +1.5 ps, hold +5.0 ps and no slew miss
+on estimates for the repaired nets; the ECO's route was still running
+when this status was written. Figures name their run; each run's record
+in `runs/` names the commit it ran, and the figures of this README come
+from runs 18 to 81 there.
 
 Closed:
 
 - Lane: every sign-off item, with func setup +24.3 ps and hold +5.4 ps
   extracted, IR 0.314%, hold buffers 4.73% and SLVT 4.77% (run 56).
 - RTL, benches, mutants, coverage and formal proofs at both levels (CI
-  12 of 12 on commits 1f31f68 and 8d5f049).
+  12 of 12 on commits 1f31f68, 8d5f049 and d701cdb).
 - Top, on the make-built route of run 71: placement, grid, macros, LVS,
   parasitics, routing (no marker) and IR (0.81% on VSS, 1.12% with the
   lane against 3%) pass.
+- Top clocks: on the make-built route of run 81, before its ECO, the
+  sign-off command's clocks item passes all 10 items (port skew 34.6 ps
+  against 44.4 ps at SS, clock-pin slew within 60 ps at TT), after the
+  port register pads of run 73 and the rebalance at global route of run
+  75. Run 71 had failed it at 103.0 ps.
 - The ECO's abort on the top (run 66) came from path ends read after
   `insert_buffer` had changed the timing graph, and is fixed (commit
-  3801858). Its repair steps on run 69's top take setup from -82.3 to
-  -11.3 ps and hold from -36.1 to +5.0 ps, on estimates for the new nets.
+  3801858).
 - The lane's models carry its derates and read the clock and data slews
   that the top delivers, so that into the lanes the top now agrees with
   flat timing within 2.5 ps, where it was up to 45 ps optimistic for hold
@@ -77,67 +84,57 @@ Closed:
 
 Open, with what is known of each:
 
-1. Top setup and hold before the ECO: -97.7 ps at SS and -10.3 / -19.3 /
-   -29.5 ps at SS / TT / FF extracted in run 71, 531 of its 884 FF hold
-   misses at lane pins, which the lane models of run 70 now show. Its
-   global route stage read setup -81.7 ps and hold -31.1 ps although its
-   repairs ended at -5.9 and +10.0 ps on their own view; run 69 lost as
-   much between the same two points (-24.7 / +10.0 to -62.3 / -35.3 ps).
-   On the worst path the setup is lost on the wires of buffers that the
-   setup repair inserted, which the repairs' own view reads shorter, and
-   a second repair pass recovers 15.5 ps of it only (run 76). With the
-   setup repair not buffering, its view and the fresh estimate agree
-   within 8.5 ps (-26.1 and -34.6 ps, run 77), and after its hold repair
-   the fresh estimate reads -47.5 ps and hold -14.6 ps; the flow does not
-   use that yet. Most of the
-   hold misses come from clock skew: the tree stage reads each 100 um
-   trunk hop about 14 ps fast, so after routing the east branches arrived
-   up to 48 ps late (run 74). The sign-off extraction gives the ruled
-   trunk the default width's resistance, and the global route stage now
-   pads the tree's groups again with the rule off for its estimate (commit
-   37f3349, run 75: free branch spread 73.7 to 7.3 ps, setup -43.0 ps and
-   hold -12.9 ps after repair, whose log counts 40 hold buffers against
-   1,802 in run 71). Run 75 was not detail-routed, and five of
-   column 2's gate groups came out of its full route up to 90 ps late,
-   which puts the latest register at 722 ps. For the scheduler's lane 6
-   gate the delay sits on the gate branch's net to the first pad of the
-   gate's chain (`clock_pad_287`: 134.9 ps of wire and cell in run 75's
-   global route, 83.4 ps in run 71's, on the estimate with the trunk rule
-   off), which has not been traced further.
-2. Port skew, 103.0 ps against 44.4 ps in run 71 and 54.7 ps in run 69
-   (the column 0 reset copy early). The tree stage hung that register
-   straight on an upper branch net; it now pads every port register that is a pad or more early
-   (commit 3a901d5, run 73: 63.5 to 19.3 ps at SS at the tree stage), and
-   run 75's rebalance pads them again at global route. Not routed yet.
-3. Slew: 419 pins in run 71, the worst three at 0.895 ns on one net that
-   the global route stage's setup repair drove with a BUFx24 over some 280
-   um; 230 of them are scan enable pins, which the stage `5_4_scan`
-   buffers, and the rest functional nets for the ECO's repair. The M3 marker that
-   runs 59, 65 and 69 left beside the trunk is gone since the trunk
-   buffers' outputs are kept clear of the M5 straps (run 71).
-4. The ECO's route has not finished on the top. Its first iteration visits
-   every one of the top's 6,670 worker boxes whatever the ECO changed,
-   1 h 54 min on four threads and about 50 min on eight, and 81% of its
-   17,483 markers lie on the repair's own nets (run 72). The release of
-   nets at gcell edges is still needed (DRT-1231 without it), and holding
-   the untouched nets shortens the iteration by a third only. A top whose
-   global route stage is closer to closure (run 75) should leave the ECO
-   less to route, which has not been measured. A rebuild from an empty folder does not fit into six hours.
+1. Top setup and hold before the ECO: on run 81's route, setup -55.7 ps
+   at SS (172 endpoints, `u_playout.phase_reg` into the scheduler) and
+   hold -3.8 / -17.1 / -32.2 ps at SS / TT / FF (338 endpoints at FF,
+   worst into lane 2's odd macro); run 71 read -97.7 ps and -29.5 ps at
+   FF. The ECO's repair reaches +1.5 ps and +5.0 ps on estimates (run
+   81). The global route stage's repairs end within their margins on
+   their own view, and the fresh estimate after legalization and the
+   incremental route loses 50 to 90 ps of setup and 15 to 53 ps of hold
+   against it (runs 76, 79 and 80); a setup repair without buffering
+   loses more (run 79), and the cause has not been found. Until commit
+   04449da the stage's own report read the trunk and lane branches at a
+   fifth of their resistance, which made it optimistic: on the same
+   estimate as the sign-off extraction, run 75's stage reads setup -96.4
+   ps and FF hold -51.3 ps against its report's -43.0 and -12.9 ps (run
+   80).
+2. Slew: 117 pins over the limit at SS on run 81 before its ECO (worst
+   0.421 ns), against 419 in run 71, since the scan enable stage now runs
+   before the sign-off items. The ECO's repair leaves none on estimates.
+3. Routing: run 81's route stopped at its iteration cap with 4 markers
+   (two M2 spacings at SRAM pins, one M6 spacing on the wide trunk wire
+   `clock_trunk_2_out`, one M3 short to VSS), where run 71 ended with
+   none; the ECO's route goes over them again. Commit 04449da draws the
+   trunk at the minimum width above M1 (run 80), which removes the wide
+   wires.
+4. The ECO's route on the top has not finished in any earlier run. Its
+   first iteration visits every one of the top's 6,670 worker boxes
+   whatever the ECO changed (run 72: 1 h 54 min on four threads, about
+   50 min on eight); run 81's ECO routes 3,246 nets. A rebuild from an
+   empty folder does not fit into six hours: the top's detailed route
+   alone takes 3 h 34 min on eight threads (run 81).
 5. Flat timing of the current design fails (run 67): flat setup and hold
    repeat the top's worst paths, and into the lanes it found misses at FF
    that the old lane model hid (time of day -8.9 ps, egress data -5.2 ps).
    Flat clock insertion (669.2 ps) and skew (151.8 ps) miss their limits
-   on run 65's top. The lane's outputs still read up to 12.0 ps
-   optimistic in the model (run 70).
+   on run 65's top. Run 78 takes the insertion apart: the tree pads every
+   group up to lane 3's `clk_core` pin plus the lane's own 274.6 to 293.5
+   ps, lane 3's pin carries a shift match pad of 32 to 38 ps, and routing
+   adds 24 to 64 ps; it lists seven changes with estimated gains, of
+   which the trunk width (run 80) is in the flow and the lane mux scan
+   feed from the trunk was tried at the tree stage only. The lane's
+   outputs still read up to 12.0 ps optimistic in the model (run 70).
 6. Hand-off views from the final databases and the clean-checkout `make
    signoff`.
 
-The main build's top (run 71) was built from the flow of commit f1f0b78
-on the lane models of run 70. The flow changes of runs 73 and 75 rebuild
-the top from its tree stage on the next `make`; a make build of commit
-8d69361 in another folder has reached the end of its global route stage
-with run 75's figures (setup -43.0 ps, hold -12.9 ps, hold buffers
-4.68%).
+The main build's top of run 81 was built from the flow of commit
+8d69361. The flow of commit 04449da, with the trunk rule at the minimum
+width and the balance pads on clock nets, rebuilds the top from its tree
+stage; a make build of it in another folder has reached the end of its
+global route stage (run 80: setup -80.1 ps and FF hold -59.8 ps on the
+estimate, against -96.4 and -51.3 ps for run 81's global route on the
+same estimate) and is the next top to be detail-routed.
 
 The history of the design before commit 863e113 (runs 18 to 44) is kept in
 the targets table below and in `runs/`. The RTL changed after its freeze
@@ -217,15 +214,22 @@ simulation passes on both levels.
   run 41), so the top's DRC count is a sample.
 - The top's global route puts some clock nets above the leaves on M2 to
   M4 although the clock layers are M5 to M7 (branch 3's level-2 net has
-  129 um there, and its leaves arrive about 50 ps late, run 61). The cause
-  has not been traced.
+  129 um there, and its leaves arrive about 50 ps late, run 61; in run 75
+  two of column 2's nets had 178 and 267 um below M5). With the trunk at
+  the minimum width and the balance pads on clock nets (run 80) those two
+  stay on M5 to M7, and six nets keep 23 to 46 um below M5. Why the global
+  route leaves them there has not been found.
 - The sign-off extraction gives the clock trunk's wide-rule wires the
   resistance of the default width (1,143 ohm on the 99 um M6 run of
   `clock_trunk_1_out` in run 69), so the rule's width lowers no
-  resistance in sign-off, and the flow's estimates, which honour the
-  width, read the trunk fast (runs 74 and 75). The global route stage's
-  rebalance takes the rule off for its estimate; the tree stage still
-  balances on the ruled estimate.
+  resistance in sign-off. Since commit 04449da the rule has the default
+  width above M1 (run 80). Its M1 factor of five still sets the tree
+  stage's placement estimate, which therefore reads the trunk fast (about
+  9.4 ps a hop, run 78), and the global route stage rebalances the groups
+  on its own estimate. `flow/ctu_top/route.tcl` still takes the rules
+  off for that estimate, which no longer changes it, and its comment on
+  the ruled hops describes the old rule; both wait for the next change to
+  that stage, since its hash would rebuild the global route of run 80.
 - In run 71's global route stage the hold repair reports 1,802 buffers
   inserted, while the database holds 3,034 new `hold*` cells (all
   BUFx2), 5,521 in all. The stage reports and the hold tally count the
