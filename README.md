@@ -278,8 +278,8 @@ levels, line and branch coverage, the reference-model self-test, the hold
 tally's hand-made case, every formal proof against its expected outcome,
 `signoff run --early` on both levels, the lane flow through placement, and
 the floorplan and scan check. It passed 12 of 12 steps in a fresh clone of
-the tree of commit 1f31f68, with an empty home folder, in 18 minutes on
-eight threads beside a straps, scan and sign-off run on four more (14
+the tree of commit d701cdb, with an empty home folder, in 17 minutes on
+eight threads beside an ECO on eight more (14
 minutes alone on commit a59879e). `make` rebuilds every result from the
 committed files, `make lane-final top-final` builds both levels to GDS, and
 `make signoff` runs the sign-off command and the own checks after them.
