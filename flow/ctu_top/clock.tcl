@@ -134,6 +134,14 @@ if {$step eq "tree"} {
   set branch_nets {}
   set gate_nets   {}
   set lane_nets   {}
+  set scan_feeds  {}
+  set column_feeds {}
+
+  # Trunk buffers between each column's lane branches and the scan buffer
+  # that feeds its lane muxes. With 0 the muxes hang on the lane branch, as
+  # in column 0, where a scan buffer would load the root mux (9.7 ps slower
+  # with two, run 78).
+  set scan_hops {0 1 2 2}
 
   # The supply via stack under an M5 strap over the output pin of
   # clock_trunk_2 left an M3 spacing marker against the trunk net in every
@@ -187,6 +195,7 @@ if {$step eq "tree"} {
     if {$x eq ""} {
       utl::error FLW 160 "no place for clock_trunk_$branch clear of the M5 straps near [ord::dbu_to_microns $centre] um"
     }
+    lappend column_feeds [list $feed $x]
     set feed [add_buffer $trunk_master clock_trunk_$branch $feed $x $trunk_y]
     lappend trunk_nets $feed
     lappend branch_nets [add_buffer $trunk_master clock_branch_$branch $feed [expr {$x + $step_x}] $trunk_y]
@@ -195,6 +204,13 @@ if {$step eq "tree"} {
       foreach lane [list $branch [expr {$branch + $columns}]] offset {1 2} {
         dict set lane_nets $lane \
           [add_buffer $trunk_master clock_lanes_$lane $feed [expr {$x - $offset * $step_x}] $trunk_y]
+        set hops [lindex $scan_hops $branch]
+        if {$hops == 0} {
+          dict set scan_feeds $lane {}
+        } else {
+          lassign [lindex $column_feeds [expr {$branch - $hops + 1}]] scan_feed feed_x
+          dict set scan_feeds $lane [list $scan_feed [expr {$feed_x - ([dict size $scan_feeds] + 3) * $step_x}]]
+        }
       }
     }
   }
@@ -328,14 +344,26 @@ if {$step eq "tree"} {
   estimate_parasitics -placement
   repair_clock_nets
 
-  # Each lane's receive and transmit muxes take the core clock from the
-  # lane's own branch, which crosses the lane on M7 to them. They are hung on
-  # it after the repair above, which put a repeater on each north lane's
-  # branch for the 60 um from the lane's core edge to its PCS edge (33 ps at
-  # SS in run 48).
+  # Each lane's receive and transmit muxes take the core clock from a scan
+  # buffer on the trunk, scan_hops trunk buffers ahead of the lane's own
+  # branch, whose net crosses the lane on M7 to them. Hung on the lane
+  # branch, the mux path reached rx_clk and tx_clk a pad after clk_core,
+  # and the shift match padded clk_core in both modes. Fed earlier, the
+  # match pads the muxes' scan inputs, which carry scan_clk alone. The muxes
+  # are hung after the repair above, which put a repeater on each north
+  # lane's branch for the 60 um from the lane's core edge to its PCS edge
+  # (33 ps at SS in run 48).
   dict for {lane pins} $scan_pins {
+    if {[dict get $scan_feeds $lane] eq ""} {
+      set scan_net [dict get $lane_nets $lane]
+    } else {
+      lassign [dict get $scan_feeds $lane] column_feed scan_x
+      set scan_net [add_buffer $trunk_master clock_scans_$lane $column_feed $scan_x $trunk_y]
+      [$block findInst clock_scans_$lane] setPlacementStatus PLACED
+      assign_ndr -ndr clock_trunk -net [$scan_net getName]
+    }
     foreach pin $pins {
-      $pin connect [dict get $lane_nets $lane]
+      $pin connect $scan_net
     }
   }
   estimate_parasitics -placement
@@ -381,6 +409,11 @@ if {$step eq "tree"} {
   set pad_delay  $pad_estimate
   match_lanes
   set target [tcl::mathfunc::max {*}[lmap group [dict values $groups] {group_mean $group}]]
+  dict for {name group} $groups {
+    if {[group_mean $group] == $target} {
+      utl::info FLW 162 [format "balance target %.1f ps from %s" $target $name]
+    }
+  }
   pad_shared 2
   balance_groups 3
 
@@ -395,7 +428,7 @@ if {$step eq "tree"} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] &&
-          [[$inst findITerm Y] getNet] ne "NULL"} {
+          ![string match clock_scans_* [$inst getName]] && [[$inst findITerm Y] getNet] ne "NULL"} {
         lappend nets {*}[free_nets [[$inst findITerm Y] getNet]]
       }
     }
@@ -487,6 +520,7 @@ if {$step eq "tree"} {
   match_lanes
   balance_groups 1
   pad_leaves $macro_lead
+  match_lanes
 
   # --------------------------------------------------------------------------
   # Port registers
