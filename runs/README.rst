@@ -97,6 +97,7 @@ its record says otherwise. A dash means the stage did not produce the figure.
    80   ctu_top  global route       -80.1     -1,777    -59.8    0         -      7,983       r80_top_trunk_rule_width.rst
    81   ctu_top  sign-off items     -55.7     -4,929    -32.2    0         5      7,955       r81_top_make_route_8d69361.rst
    82   ctu_top  clock net layers   -         -         -        0         -      -           r82_top_clock_net_layers.rst
+   83   ctu_top  global route       -114.5    -1,054    -23.6    0         -      8,015       r83_top_lane_mux_scan_feed.rst
    ==== ======== ================== ========= ========= ======== ========= ====== =========== ========================
 
 Run 8 was stopped in the sixth iteration of detailed routing; its DRC
@@ -271,6 +272,8 @@ items on its scan stage, before its ECO; its hold is the worst at FF.
 Run 82 reads the guides of two clock nets after a full global route of
 run 80's tree in a scratch session on two threads, and at the end of the
 global route stages of runs 80 and 81.
+Run 83 is the tree and global route stages of commit 68fccc0 by make on
+four threads in a clone, from the placement of the make build of 8d69361.
 
 The top's area counts its own cells only; the eight lanes and sixteen macros
 are placed as blocks.
