@@ -58,7 +58,7 @@ pad.
 ==========
 
 The change is kept (commit 68fccc0): it lowers the insertion and the
-lanes' offset, which the flat limits need, and cuts hold TNS to a
+lanes' offset, which the flat limits need, and cuts hold TNS to under a
 twentieth, while the late column 2 gates, whose cause run 82 describes,
 set its worst setup. The make build of this commit, which ends at the
 global route stage, is the next top to be detail-routed; the build of

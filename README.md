@@ -122,19 +122,23 @@ Open, with what is known of each:
    group up to lane 3's `clk_core` pin plus the lane's own 274.6 to 293.5
    ps, lane 3's pin carries a shift match pad of 32 to 38 ps, and routing
    adds 24 to 64 ps; it lists seven changes with estimated gains, of
-   which the trunk width (run 80) is in the flow and the lane mux scan
-   feed from the trunk was tried at the tree stage only. The lane's
+   which the trunk width (run 80) and the lane mux scan feed from the
+   trunk (run 83: latest register 760.3 to 672.6 ps at global route) are
+   in the flow. Column 2's clock nets leave their layer range at global
+   route (run 82) and make its gate groups up to 80 ps late. The lane's
    outputs still read up to 12.0 ps optimistic in the model (run 70).
 6. Hand-off views from the final databases and the clean-checkout `make
    signoff`.
 
 The main build's top of run 81 was built from the flow of commit
-8d69361. The flow of commit 04449da, with the trunk rule at the minimum
-width and the balance pads on clock nets, rebuilds the top from its tree
-stage; a make build of it in another folder has reached the end of its
-global route stage (run 80: setup -80.1 ps and FF hold -59.8 ps on the
-estimate, against -96.4 and -51.3 ps for run 81's global route on the
-same estimate) and is the next top to be detail-routed.
+8d69361. The flow of commit 68fccc0, with the trunk rule at the minimum
+width, the balance pads on clock nets (commit 04449da) and the lane muxes'
+scan inputs fed from the trunk, rebuilds the top from its tree stage; a
+make build of it in another folder has reached the end of its global
+route stage (run 83: setup -114.5 ps and hold -23.6 ps on the estimate,
+against -96.4 and -51.3 ps for run 81's global route on the same
+estimate) and is the next top to be detail-routed. A build of commit
+04449da alone (run 80) has reached the same stage.
 
 The history of the design before commit 863e113 (runs 18 to 44) is kept in
 the targets table below and in `runs/`. The RTL changed after its freeze
