@@ -43,10 +43,21 @@ buses use (section 11.6 of the specification keeps M6 free of straps
 there for them). The full route took no overflow, so the router took M4
 for these runs rather than report congestion on M6.
 
-2 Not checked
+2 A clock range of M4 to M7
+===========================
+
+The global route stage of commit 68fccc0 ran by hand in a scratch clone
+with ``clock_layers`` set to M4-M7, on run 83's ``4_cts.odb``, on four
+threads, and was stopped in its repairs. Its rebalance read a target of
+759.3 ps against 641.2 ps in run 83, a mean register of 763.7 ps against
+642.8 ps, and column 2's scheduler lane 2 head gate at 773.6 ps after the
+full route and 853.3 ps after the rebalance's incremental routes. With M4
+in the range the router takes it for many more clock runs, whose
+resistance is 1.7 times M6's, so the range stays M5 to M7.
+
+3 Not checked
 =============
 
 Why the router leaves the range for these nets, whether the incremental
-route applies the clock layer range at all, and what a range of M4 to M7
-or a lower M6 adjustment would do were not tried. No flow file was
-changed.
+route applies the clock layer range, and what a lower M6 adjustment would
+do were not found. No flow file was changed.
