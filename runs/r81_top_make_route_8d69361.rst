@@ -103,12 +103,40 @@ the shift step changed nothing. The access step released 907 routed
 nets at gcell edges, so the route has 3,246 nets to route against 3,632
 in run 69's ECO.
 
+The route ran by make on eight threads, alone on the machine but for a
+global route on four and CI on eight. The table below gives its
+iterations as far as the session reached.
+
+.. table:: Run 81, the ECO's route iterations
+
+   ========== ======= ========
+   Iteration  Markers Time
+   ========== ======= ========
+   0          14,921  41.7 min
+   1          2,521   38.9 min
+   2          1,840   6.1 min
+   3 to 6     597 to  14.1 min
+              90
+   7          94      15.7 min
+   8 to 10    53 to   12.3 min
+              48
+   11         32      15.7 min
+   12         32      2.8 min
+   13         -       not ended
+   ========== ======= ========
+
+After thirteen iterations and 2 h 28 min the route held 32 markers, and
+its fourteenth, a stubborn tiles pass, had not ended when this record
+was last updated (the eighth and twelfth iterations took about 16 min
+each). The first two iterations took 80.6 min, more than half of that
+time. The ECO's route has no iteration cap,
+where the top's own route stops after its seventeenth.
+
 4 Not checked
 =============
 
-The ECO's route had not ended when this record was written, so the run
-has no routed ECO database, no sign-off figure after the ECO and no
-final GDS. The sign-off items before the ECO ran on the scan stage,
+The ECO's route had not ended, so the run has no routed ECO database, no
+sign-off figure after the ECO and no final GDS. The sign-off items before the ECO ran on the scan stage,
 where 58 nets are still unrouted, so their slack leaves those nets'
 wires out. DRC was not run. The figures rest on the typical-only model
 of the SRAM macro and are estimates.
