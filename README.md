@@ -59,14 +59,14 @@ on estimates for the repaired nets; the ECO's route held 32 markers after
 13 iterations and 2 h 28 min on eight threads and had not ended when
 this status was written. Figures name their run; each run's record
 in `runs/` names the commit it ran, and the figures of this README come
-from runs 18 to 81 there.
+from runs 18 to 83 there.
 
 Closed:
 
 - Lane: every sign-off item, with func setup +24.3 ps and hold +5.4 ps
   extracted, IR 0.314%, hold buffers 4.73% and SLVT 4.77% (run 56).
 - RTL, benches, mutants, coverage and formal proofs at both levels (CI
-  12 of 12 on commits 1f31f68, 8d5f049 and d701cdb).
+  12 of 12 on commits 1f31f68, 8d5f049, d701cdb and b273a44).
 - Top, on the make-built route of run 71: placement, grid, macros, LVS,
   parasitics, routing (no marker) and IR (0.81% on VSS, 1.12% with the
   lane against 3%) pass.
