@@ -121,22 +121,32 @@ iterations as far as the session reached.
    8 to 10    53 to   12.3 min
               48
    11         32      15.7 min
-   12         32      2.8 min
-   13         -       not ended
+   12 to 15   32      21.2 min
    ========== ======= ========
 
-After thirteen iterations and 2 h 28 min the route held 32 markers, and
-its fourteenth, a stubborn tiles pass, had not ended when this record
-was last updated (the eighth and twelfth iterations took about 16 min
-each). The first two iterations took 80.6 min, more than half of that
-time. The ECO's route has no iteration cap,
-where the top's own route stops after its seventeenth.
+The route held 32 markers from its twelfth iteration to its sixteenth
+and was stopped in its seventeenth, after 2 h 53 min (peak 29.5 GB),
+since it no longer converged. The first two iterations took 80.6 min.
+The ECO's route has no iteration cap, where the top's own route stops
+after its seventeenth. The router's last count of the 32 markers was::
+
+   Viol/Layer          M1     M2     M3     M5     M6     M7
+   Metal Spacing       10      6      0      0      0      0
+   Rect Only            0      0      0      9      3      3
+   Short                0      0      1      0      0      0
+
+The 15 markers of shapes that are not rectangles lie on M5 to M7, where
+the trunk and lane branch rule of this commit draws wires five times the
+minimum width, and the short is the M3 short to VSS of the route.
+Commit 04449da draws that rule at the minimum width above M1.
 
 4 Not checked
 =============
 
-The ECO's route had not ended, so the run has no routed ECO database, no
-sign-off figure after the ECO and no final GDS. The sign-off items before the ECO ran on the scan stage,
+The ECO's route was stopped, so the run has no routed ECO database, no
+sign-off figure after the ECO and no final GDS. The markers' report was
+not written, because the route writes it at its end, so their places
+were not read. The sign-off items before the ECO ran on the scan stage,
 where 58 nets are still unrouted, so their slack leaves those nets'
 wires out. DRC was not run. The figures rest on the typical-only model
 of the SRAM macro and are estimates.
