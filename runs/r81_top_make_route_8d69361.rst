@@ -121,12 +121,12 @@ iterations as far as the session reached.
    8 to 10    53 to   12.3 min
               48
    11         32      15.7 min
-   12 to 15   32      21.2 min
+   12, 13, 15 32      18.3 min
    ========== ======= ========
 
-The route held 32 markers from its twelfth iteration to its sixteenth
-and was stopped in its seventeenth, after 2 h 53 min (peak 29.5 GB),
-since it no longer converged. The first two iterations took 80.6 min.
+The route held 32 markers from iteration 11 to iteration 15 (the router
+logs no iteration 14) and was stopped in iteration 16, after 2 h 53 min
+(peak 29.5 GB), since it no longer converged. The first two iterations took 80.6 min.
 The ECO's route has no iteration cap, where the top's own route stops
 after its seventeenth. The router's last count of the 32 markers was::
 
@@ -135,10 +135,11 @@ after its seventeenth. The router's last count of the 32 markers was::
    Rect Only            0      0      0      9      3      3
    Short                0      0      1      0      0      0
 
-The 15 markers of shapes that are not rectangles lie on M5 to M7, where
-the trunk and lane branch rule of this commit draws wires five times the
-minimum width, and the short is the M3 short to VSS of the route.
-Commit 04449da draws that rule at the minimum width above M1.
+The 15 markers of shapes that are not rectangles lie on M5 to M7, the
+layers on which the trunk and lane branch rule of this commit draws
+wires five times the minimum width, and the one short is on M3, as the
+route's short to VSS was; their nets were not read. Commit 04449da draws
+that rule at the minimum width above M1.
 
 4 Not checked
 =============

@@ -56,8 +56,8 @@ iteration cap (run 81). Before its ECO it fails the sign-off command on
 setup, hold and slew, and passes the clocks item, port skew included.
 Its ECO's repair steps read setup +1.5 ps, hold +5.0 ps and no slew miss
 on estimates for the repaired nets; the ECO's route stayed at 32 markers
-from its twelfth iteration to its sixteenth (15 of them wide-wire shapes
-on M5 to M7) and was stopped after 2 h 53 min on eight threads. Figures name their run; each run's record
+from iteration 11 to iteration 15 (15 of them shapes that are not
+rectangles on M5 to M7) and was stopped after 2 h 53 min on eight threads. Figures name their run; each run's record
 in `runs/` names the commit it ran, and the figures of this README come
 from runs 18 to 83 there.
 
@@ -114,8 +114,8 @@ Open, with what is known of each:
    whatever the ECO changed (run 72: 1 h 54 min on four threads, about
    50 min on eight); run 81's ECO routes 3,246 nets, and its first two
    iterations took 80.6 min on eight threads, and it stayed at 32
-   markers from its twelfth iteration to its sixteenth, so it was stopped
-   after 2 h 53 min. The ECO's route has no iteration cap. A rebuild from an
+   markers from iteration 11 to iteration 15, so it was stopped after 2 h
+   53 min. The ECO's route has no iteration cap. A rebuild from an
    empty folder does not fit into six hours: the top's detailed route
    alone takes 3 h 34 min on eight threads (run 81).
 5. Flat timing of the current design fails (run 67): flat setup and hold
