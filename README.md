@@ -92,8 +92,8 @@ Open, with what is known of each:
    FF. The ECO's repair reaches +1.5 ps and +5.0 ps on estimates (run
    81). The global route stage's repairs end within their margins on
    their own view, and the fresh estimate after legalization and the
-   incremental route loses 50 to 90 ps of setup and 15 to 53 ps of hold
-   against it (runs 76, 79 and 80); a setup repair without buffering
+   incremental route loses 53 to 135 ps of setup and 15 to 53 ps of hold
+   against it (runs 75, 76, 79 and 80); a setup repair without buffering
    loses more (run 79), and the cause has not been found. Until commit
    04449da the stage's own report read the trunk and lane branches at a
    fifth of their resistance, which made it optimistic: on the same
@@ -106,10 +106,10 @@ Open, with what is known of each:
 3. Routing: run 81's route stopped at its iteration cap with 4 markers
    (two M2 spacings at SRAM pins, one M6 spacing on the wide trunk wire
    `clock_trunk_2_out`, one M3 short to VSS), where run 71 ended with
-   none; the ECO's route goes over them again. Commit 04449da draws the
+   none, and the ECO's route did not clear them (item 4). Commit 04449da draws the
    trunk at the minimum width above M1 (run 80), which removes the wide
    wires.
-4. The ECO's route on the top has not finished in any earlier run. Its
+4. The ECO's route on the top has not finished in any run. Its
    first iteration visits every one of the top's 6,670 worker boxes
    whatever the ECO changed (run 72: 1 h 54 min on four threads, about
    50 min on eight); run 81's ECO routes 3,246 nets, and its first two
