@@ -106,7 +106,7 @@ Open, with what is known of each:
 3. Routing: run 81's route stopped at its iteration cap with 4 markers
    (two M2 spacings at SRAM pins, one M6 spacing on the wide trunk wire
    `clock_trunk_2_out`, one M3 short to VSS), where run 71 ended with
-   none, and the ECO's route did not clear them (item 4). Commit 04449da draws the
+   none; the ECO's route was stopped at 32 markers (item 4). Commit 04449da draws the
    trunk at the minimum width above M1 (run 80), which removes the wide
    wires.
 4. The ECO's route on the top has not finished in any run. Its
