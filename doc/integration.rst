@@ -86,9 +86,10 @@ The core clock passes one mux, the root mux ``u_clock_reset.u_core_clock_mux``
 at the west end of the south strip, beside the ``clk_core`` and ``scan_clk``
 pins. Its output drives a trunk along the south strip. Each lane has a branch
 of its own from its column's trunk buffer (``clock_lanes_``\ *i*), which feeds
-the lane's ``clk_core`` pin and, across the lane on M7, the scan inputs of the
-lane's receive and transmit clock muxes ``u_rx_clock_mux``\ *i* and
-``u_tx_clock_mux``\ *i*. These two stand at the lane's ``rx_clk`` and
+the lane's ``clk_core`` pin. The scan inputs of the lane's receive and
+transmit clock muxes ``u_rx_clock_mux``\ *i* and ``u_tx_clock_mux``\ *i* are
+fed across the lane on M7, from the lane branch in column 0 and from a scan
+buffer on the trunk (``clock_scans_``\ *i*) in columns 1 to 3. These two stand at the lane's ``rx_clk`` and
 ``tx_clk`` pins on its outer edge, next to the top's ``rx_clk``\ *i* and
 ``tx_clk``\ *i* ports. The top has no register of its own on ``rx_clk`` or
 ``tx_clk``.

@@ -915,12 +915,15 @@ end of the south strip, beside the southwest corner where ``clk_core`` and
 ``scan_clk`` enter. A placed trunk of buffers on a spacing rule runs
 east along the south strip, with one buffer per macro group whose branches
 rise over the macros on M7 to the north strip, and one branch for the east
-logic. Each lane has a branch of its own from its column's trunk buffer. It
-feeds the lane's ``clk_core`` pin and, across the lane on M7, the scan inputs
-of the lane's receive and transmit clock muxes, which stand at the lane's
-``rx_clk`` and ``tx_clk`` pins on its outer edge. The ``clk_core`` pin is
-padded to the muxes' outputs, so that in shift mode a lane's three clock pins
-receive ``scan_clk`` within a few picoseconds of each other. The other
+logic. Each lane has a branch of its own from its column's trunk buffer,
+which feeds the lane's ``clk_core`` pin. The scan inputs of the lane's
+receive and transmit clock muxes, which stand at the lane's ``rx_clk`` and
+``tx_clk`` pins on its outer edge, are fed across the lane on M7 from the
+lane branch in column 0 and, in columns 1 to 3, from a scan buffer on the
+trunk one or two trunk buffers ahead of the lane branch (run 83). The
+earlier of the two paths is padded to the later, so that in shift mode a
+lane's three clock pins receive ``scan_clk`` within a few picoseconds of
+each other. The other
 branches feed the pin channels and the strips. The branches are balanced so
 that every core register at both levels, flat, sees at most 600 ps of
 insertion delay at the slow corner and at most 100 ps of skew. The northeast

@@ -57,9 +57,10 @@ setup, hold and slew, and passes the clocks item, port skew included.
 Its ECO's repair steps read setup +1.5 ps, hold +5.0 ps and no slew miss
 on estimates for the repaired nets; the ECO's route stayed at 32 markers
 from iteration 11 to iteration 15 (15 of them shapes that are not
-rectangles on M5 to M7) and was stopped after 2 h 53 min on eight threads. Figures name their run; each run's record
-in `runs/` names the commit it ran, and the figures of this README come
-from runs 18 to 83 there.
+rectangles on M5 to M7) and was stopped after 2 h 53 min on eight
+threads. Figures name their run; each run's record in `runs/` names the
+commit it ran, and the figures of this README come from runs 18 to 83
+there.
 
 Closed:
 
@@ -106,9 +107,9 @@ Open, with what is known of each:
 3. Routing: run 81's route stopped at its iteration cap with 4 markers
    (two M2 spacings at SRAM pins, one M6 spacing on the wide trunk wire
    `clock_trunk_2_out`, one M3 short to VSS), where run 71 ended with
-   none; the ECO's route was stopped at 32 markers (item 4). Commit 04449da draws the
-   trunk at the minimum width above M1 (run 80), which removes the wide
-   wires.
+   none; the ECO's route was stopped at 32 markers (item 4). Commit
+   04449da draws the trunk at the minimum width above M1 (run 80), which
+   removes the wide wires.
 4. The ECO's route on the top has not finished in any run. Its
    first iteration visits every one of the top's 6,670 worker boxes
    whatever the ECO changed (run 72: 1 h 54 min on four threads, about
@@ -237,7 +238,8 @@ simulation passes on both levels.
   on its own estimate. `flow/ctu_top/route.tcl` still takes the rules
   off for that estimate, which no longer changes it, and its comment on
   the ruled hops describes the old rule; both wait for the next change to
-  that stage, since its hash would rebuild the global route of run 80.
+  that stage, since its hash would rebuild the global route stages of runs
+  80 and 83.
 - In run 71's global route stage the hold repair reports 1,802 buffers
   inserted, while the database holds 3,034 new `hold*` cells (all
   BUFx2), 5,521 in all. The stage reports and the hold tally count the
