@@ -29,7 +29,9 @@ all: lane-cts top-place
 
 # A stage is rerun only when the content of its inputs or its settings has
 # changed. Its stamp holds their hash, because the checkout is laid anew each
-# session and file dates say nothing. $(call stage,INPUTS,SETTINGS,COMMAND)
+# session and file dates say nothing. Synthesis takes the RTL files named by
+# the design file, and their names and contents stand in for it, so a change
+# of the benches alone reruns nothing. $(call stage,INPUTS,SETTINGS,COMMAND)
 define stage
 	@mkdir -p $(@D)/logs
 	@hash=$$({ sha256sum $(1); echo '$(2)'; } | sha256sum | cut -d' ' -f1); \
@@ -70,7 +72,7 @@ lane-gpl: $(LANE)/3_1_global.stamp
 lane-place: $(LANE)/3_place.stamp
 
 $(LANE)/1_synth.stamp: FORCE
-	$(call stage,$(LANE_RTL) designs/ctu_lane.json flow/synth.tcl flow/lib/kit.tcl,,\
+	$(call stage,$(LANE_RTL) flow/synth.tcl flow/lib/kit.tcl,,\
 	  $(call synthesize,ctu_lane,$(LANE_RTL),$(LANE)/1_synth.v,,,))
 
 $(LANE)/2_floorplan.stamp: $(LANE)/1_synth.stamp FORCE
@@ -95,7 +97,7 @@ lane-sizing: $(foreach depth,$(SIZING_DEPTHS),$(LANE)/sizing/ingress_$(depth)/1_
 	done
 
 $(LANE)/sizing/ingress_%/1_synth.stamp: FORCE
-	$(call stage,$(LANE_RTL) designs/ctu_lane.json flow/synth.tcl flow/lib/kit.tcl,INGRESS_CELLS=$*,\
+	$(call stage,$(LANE_RTL) flow/synth.tcl flow/lib/kit.tcl,INGRESS_CELLS=$*,\
 	  $(call synthesize,ctu_lane,$(LANE_RTL),$(@D)/1_synth.v,INGRESS_CELLS=$*,,))
 
 .PHONY: lane-cts
@@ -145,12 +147,31 @@ $(LANE)/6_1_eco.stamp: $(LANE)/5_2_route.stamp FORCE
 	    ECO_LEVEL=ctu_lane ECO_STEP=$$step $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LANE)/logs/6_1_eco_$$step.log > /dev/null; \
 	  done)
 
-$(LANE)/6_final.stamp: $(LANE)/6_1_eco.stamp FORCE
-	$(call stage,$(LANE)/6_1_eco.odb $(LANE_ECO_FLOW) $(LANE_SDC),,\
-	  for mode in func shift; do \
-	    ECO_LEVEL=ctu_lane ECO_STEP=report REPORT_MODE=$$mode $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LANE)/logs/6_report_$$mode.log > /dev/null; \
+# Slew round after the ECO, against the sign-off limits: a clock leaf with
+# slow sinks is split over a twin buffer, data nets over the limit are
+# buffered, and the hold that this moves is repaired (run 90). The ECO's
+# own access and route steps then run on the result in a folder of their
+# own, where it stands as their input.
+LANE_FIX_FLOW := $(FLOW_LIB) flow/ctu_lane/setup.tcl flow/fix.tcl flow/eco.tcl
+
+$(LANE)/6_2_fix.stamp: $(LANE)/6_1_eco.stamp FORCE
+	$(call stage,$(LANE)/6_1_eco.odb $(LANE_FIX_FLOW) $(LANE_SDC),,\
+	  for step in extract repair; do \
+	    ECO_LEVEL=ctu_lane FIX_STEP=$$step $(OPENROAD) flow/fix.tcl 2>&1 | tee $(LANE)/logs/6_2_fix_$$step.log > /dev/null; \
 	  done; \
-	  cp $(LANE)/6_1_eco.odb $(LANE)/6_final.odb.partial; \
+	  rm -rf $(LANE)/fix; mkdir -p $(LANE)/fix/reports; \
+	  ln -s ../6_2_fix_repair.odb $(LANE)/fix/6_1_eco_shift.odb; \
+	  for step in access route; do \
+	    LANE_BUILD_DIR=$(LANE)/fix ECO_LEVEL=ctu_lane ECO_STEP=$$step $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LANE)/logs/6_2_fix_$$step.log > /dev/null; \
+	  done; \
+	  mv $(LANE)/fix/6_1_eco.odb $(LANE)/6_2_fix.odb)
+
+$(LANE)/6_final.stamp: $(LANE)/6_2_fix.stamp FORCE
+	$(call stage,$(LANE)/6_2_fix.odb $(LANE_FIX_FLOW) $(LANE_SDC),,\
+	  for mode in func shift; do \
+	    ECO_LEVEL=ctu_lane FIX_STEP=report REPORT_MODE=$$mode $(OPENROAD) flow/fix.tcl 2>&1 | tee $(LANE)/logs/6_report_$$mode.log > /dev/null; \
+	  done; \
+	  cp $(LANE)/6_2_fix.odb $(LANE)/6_final.odb.partial; \
 	  mv $(LANE)/6_final.odb.partial $(LANE)/6_final.odb)
 
 # GDS streamed by KLayout with the kit's layer map and cells kept as
@@ -191,7 +212,7 @@ top-gpl: $(TOP)/3_1_global.stamp
 top-place: $(TOP)/3_place.stamp
 
 $(TOP)/1_synth.stamp: FORCE
-	$(call stage,$(TOP_RTL) designs/ctu_top.json flow/synth.tcl flow/lib/kit.tcl,,\
+	$(call stage,$(TOP_RTL) flow/synth.tcl flow/lib/kit.tcl,,\
 	  $(call synthesize,ctu_top,$(TOP_RTL),$(TOP)/1_synth.v,,ctu_lane,fakeram_256x128))
 
 $(TOP)/2_floorplan.stamp: $(TOP)/1_synth.stamp $(LANE)/views_tree.stamp FORCE
