@@ -149,8 +149,12 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks tx_clk]
 # rate's 4.705 ns (CPRI option 8 is slower). The crossings check judges the
 # same words as qualified by the synchronized pointer. The bound applies to
 # the entry registers only, 2,144 of them, because the six spare bits of each
-# 73-bit entry are written as 0 and synthesis removes their flops.
+# 73-bit entry are written as 0 and synthesis removes their flops. The cell
+# flags are written at the cell's acceptance, two core cycles before its
+# block 0, and read while that block 0 is at the head, so the same bound
+# holds for them.
 set_max_delay 4705 -ignore_clock_latency -from [get_cells {u_tx_fifo.g_bank*entry*_reg}] -to [get_clocks tx_clk]
+set_max_delay 4705 -ignore_clock_latency -from [get_cells {u_tx_fifo.cell_flags*_reg}] -to [get_clocks tx_clk]
 
 # Transmit FIFO, transmit to core: the Gray read pointer, the transmit status
 # flags and the acknowledge toggle of u_start_level_sync

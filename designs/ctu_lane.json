@@ -72,8 +72,9 @@
       "+test=fifo",
       "+test=status",
       "+test=start_loss",
-      "+test=arrival_pause",
-      "+test=far_restart"
+      "+test=arrival_pause,arrival_pairs",
+      "+test=far_restart,stall_age",
+      "+test=loss_walk,pause_bound,stall_overflow"
     ]
   },
   "spec": "doc/specification.rst",

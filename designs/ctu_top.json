@@ -226,7 +226,7 @@
       "+test=backpressure",
       "+test=servo",
       "+test=lane_reset",
-      "+test=credits,credit_zero",
+      "+test=credits,credit_zero,credit_reads",
       "+test=core_reset",
       "+test=tod_load",
       "+test=errors",

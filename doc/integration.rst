@@ -82,7 +82,8 @@ for space, the FIFO holds about 17 blocks, and the check sees the read side up
 to two blocks late and needs seven free places. That leaves about 7 blocks (33
 ns at 16GFC) before an overflow, so a transmit PCS that falls 8 blocks behind
 (``pcs_tx_ready`` low for 8 cycles) can drop the next cell that arrives on
-time. Toward an underrun the margin is at least 11 blocks. A frequency offset
+time. No filler stands in for a dropped cell, so its seven places restore the
+margin and the cells after it are kept. Toward an underrun the margin is at least 11 blocks. A frequency offset
 of 1 ppm between ``tx_clk`` and the far end's ``rx_clk`` uses the overflow
 margin in about 33 ms at 16GFC (46 ms at CPRI option 8) and the underrun
 margin in about 52 ms. Both units' ``clk_core`` should

@@ -354,10 +354,10 @@ reset, released cells are dropped.
 The transmit FIFO holds 32 blocks. A cell fits when the core side sees at
 least seven free places, and its view of the read side lags by at most two
 blocks. Once the expectation of section 6.1 is set, a cell dropped because
-it does not fit still advances the expected sequence number, and the next cell
-is not taken as early. This
-keeps a burst from recreating the overflow that it caused, because fillers
-for the dropped cells would hold the FIFO full.
+it does not fit still advances the expected sequence number. No filler is
+sent for a dropped cell, and the next accepted cell is sent without a hold,
+so the dropped cell's seven places stay free and the overflow does not
+repeat.
 
 A released cell whose beat 0 is on ``egr_data`` while ``tx_rst_n`` is 0 is
 dropped, and one whose beat 0 comes 20 ns or more after ``tx_rst_n`` rises is
@@ -420,7 +420,7 @@ long the filler waits for ``pcs_tx_ready``.
 A cell arrives at the output in the ``tx_clk`` cycle in which its block 0 is
 first readable there, two to three ``tx_clk`` cycles after the core side
 writes it. Its wait is the number of ``tx_clk`` cycles since it arrived. A
-cell is late when it arrives 10 or more cycles after the cell before it, or 64
+cell is late when it arrives 10 or more cycles after the cell before it, or 256
 or more cycles after any reset or earlier arrival. On time, cells arrive one
 every seven cycles, within one cycle.
 
@@ -435,18 +435,39 @@ output at once, and a value above 28 never starts it, because a fifth cell
 keep the output running without underrun or overflow, and the latency after
 each start is the same within two blocks.
 
-After the start, block 0 of a late cell is held until its wait is at least
-that of the block 0 sent before it, and gap fillers are sent meanwhile. Client
-time lost ahead of a cell (a cell lost at the far end, blocks lost in a
-receive reset there, or a restart of the far end) therefore keeps its length
-at the output, and later cells keep the latency that they had before within a
-block. Gap fillers count neither as underruns nor in ``UNDERRUNS``. A cell
-that waits 64 cycles or more is never held.
+After the start, block 0 of a cell is held in three cases, and gap fillers
+are sent meanwhile. A slot counts toward a hold whether it sends a gap
+filler, an underrun filler or a block. The start's own load is never held.
+
+- A cell with a sequence gap (one that counts in ``GAP_CELLS``) lost whole
+  cells at the far end. Its block 0 leaves on the first slot that is a
+  multiple of seven slots after the block 0 sent before it and no more than
+  three slots short of the cell's arrival gap (its arrival less that of the
+  cell sent before it), or at once when more than three slots beyond it.
+  The two arrivals must fall in the same run and be at most 256 cycles
+  old.
+- A late cell without a sequence gap, or one whose arrival gap is not known,
+  lost part of a cell (blocks lost in a receive reset at the far end). Its
+  block 0 is held while its wait is below that of the run's first block 0
+  and at most 256 cycles. A first block 0 that waited more than 256 cycles
+  holds no later cell this way.
+- The first cell accepted after a cell dropped because it did not fit is
+  never held.
+
+Client time lost in whole cells (a cell lost at the far end, or a restart of
+the far end on the same grid of tags) therefore keeps its length at the
+output exactly, and every later block keeps the latency of the run's start
+within the spread of the cells' release times. After blocks lost in a
+receive reset at the far end, later blocks keep the latency of the run's
+first block 0 within one block, because a cell's arrival is known only to a
+``tx_clk`` cycle. Nothing carries over from one loss to the next. Gap fillers
+count neither as underruns nor in ``UNDERRUNS``.
 
 The lane checks each released cell's sequence number against the one
 expected. The first cell after a reset of the core or the transmit side sets
 the expectation, and a cell with another number counts in ``GAP_CELLS``. The
-sequence number sets no filler.
+sequence number sets no filler count, only whether a late cell is held to a
+multiple of seven slots.
 
 ``TX_START_LEVEL`` reaches the transmit side through a handshake, within 3
 core cycles and 4 ``tx_clk`` cycles of the write's ``cfg_valid``, and is used
@@ -510,11 +531,15 @@ another target only raises the flag.
 Configuration cells are served one at a time in arrival order, each complete
 before the next begins, so two accesses to one register take effect in the
 order in which they arrived: a read after a write returns the written value.
-A read is complete when its response is ready to send. The response waits for
-a transmit credit like any cell, and the next access begins meanwhile, unless
-it is a read, which waits until the previous response has been sent. While
-the count is zero or below, a second read therefore holds back every later
-access until a credit returns.
+A read is complete when its response, holding the read data, enters a queue
+of four responses that wait for transmit credits, and the next access begins
+meanwhile. A read that finds four responses waiting is held until one has
+been sent. If the transmit credit count has been zero or below for the
+previous 128 cycles, with no write to ``TX_CREDITS`` among them, the read is
+dropped instead, with no access and no response. It is counted in
+``RX_DROPS`` and flags ``STATUS.rx_overflow`` as a cell dropped at a full
+buffer, and its channel 8 credit is returned, so a later write to
+``TX_CREDITS`` is still served.
 
 .. table:: Lane registers
 

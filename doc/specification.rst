@@ -158,9 +158,13 @@ writes its seven blocks into ``lane_tx_fifo``, two blocks a core cycle.
 ``lane_tx_out`` sends one block per ``tx_clk`` cycle on ``pcs_tx_block``
 while ``pcs_tx_ready`` is 1, once the FIFO has reached its start level or its
 oldest cell has waited the start depth. It stamps each cell's arrival in
-``tx_clk`` cycles, and holds block 0 of a cell that arrives late on the cell
-before it until it has waited as long as that cell's block 0, so client time
-lost at the far end keeps its length (interface specification 6.1).
+``tx_clk`` cycles. ``lane_tx_unpack`` marks each accepted cell with its
+sequence gap and with any drop at the full FIFO before it, and the FIFO
+passes the two flags to the output beside the cell's block 0. The output
+holds block 0 of a cell after a sequence gap to the multiple of seven slots
+that its arrival gap gives, and a late cell without one to the wait of the
+run's first block 0, so client time lost at the far end keeps its length
+(interface specification 6.1).
 
 2.5 Servo and configuration
 ---------------------------
@@ -171,6 +175,16 @@ and the offset term (section 6). ``top_config`` decodes configuration cells
 one at a time, reaches each lane's ``lane_regs`` over ``cfg_*`` and the top's
 registers directly, and sends read responses as cells through the arbiter as
 its ninth requester.
+
+Read results wait for their grants in a queue of four responses, as many as
+the control buffer holds, so a read completes without waiting for the
+response before it to leave. The arbiter's pending count of three bits covers
+the four. The queue drains while the transmit credit count is above zero, so a
+read that finds it full is held. It is dropped instead once the count has been
+zero or below for 128 cycles, twice the 64-cycle credit loop of section 8. A
+count that touches zero while credits travel therefore drops no read, and
+reads behind a count lowered to zero cannot hold back the write to
+``TX_CREDITS`` that restores it (interface specification 8).
 
 3 Pipelines
 ===========
@@ -632,10 +646,12 @@ synchronizer.
 Every crossing between the core and a lane's receive or transmit domain is
 listed below. Each is bounded in the SDC by a maximum delay without clock
 latency and without a hold check. The bound is one core period (888 ps),
-except for the transmit FIFO's 2,144 entry registers, which are bounded at one
-transmit period (4,705 ps, the 16GFC rate). An entry is read only after the
-write pointer that covers it has passed both stages of its synchronizer, so it
-has at least two transmit periods from its write to its first capture.
+except for the transmit FIFO's 2,144 entry registers and its eight cell flag
+registers, which are bounded at one transmit period (4,705 ps, the 16GFC
+rate). An entry or a cell's flags are read only after the write pointer that
+covers the entry or the cell's block 0 has passed both stages of its
+synchronizer, so each has at least two transmit periods from its write to
+its first capture.
 
 .. table:: Clock crossings
 
@@ -650,6 +666,7 @@ has at least two transmit periods from its write to its first capture.
    core to tx       FIFO write pointers (two banks)   ``ctu_sync``                 Gray code                      888 ps
    tx to core       FIFO read pointers                ``ctu_sync``                 Gray code                      888 ps
    core to tx       FIFO entries                      none                         stable before the pointer      4,705 ps
+   core to tx       FIFO cell flags                   none                         stable before the pointer      4,705 ps
    tx to core       underrun event                    ``lane_event_sync``          toggle                         888 ps
    tx to core       transmit side in reset            ``ctu_sync``                 level                          888 ps
    core to tx       ``TX_START_LEVEL`` request        ``ctu_sync``                 toggle                         888 ps
@@ -1248,12 +1265,18 @@ data, order and deadlock at the smallest size at which requests collide.
 13.3 Testbench runs
 -------------------
 
-Runs are named by their plusargs. The top-level testbench has the twelve runs
-listed below, and the lane testbench, marked "lane" in the test plan, has eight
-of its own. Each run checks the time of day, the tags and the stamps that it
-sees, and ends in the credit and register checks of the idle block.
+Runs are named by their plusargs, and a run of several tests (test=a,b) starts
+each test after a core reset. The top-level testbench and the lane testbench,
+marked "lane" in the test plan, have twelve runs each, and the lane's
+test=start_crossing also runs from ``tb/run_bench.sh`` because it needs a
+probe of an internal net. The lane's test=pause_walk runs only from that
+script, as a known miss: it checks the requirement of one fixed latency after
+receive pauses at the far end, which this design meets within one block only
+(interface specification 6.1), and the script fails if it passes. Each test checks the time of day, the tags and the
+stamps that it sees, and ends in the credit and register checks of the idle
+block. The tests are listed below.
 
-.. table:: Testbench runs
+.. table:: Testbench tests
 
    ========================= ========== ===============================================================
    Run                       Bench      Traffic
@@ -1262,7 +1285,7 @@ sees, and ends in the credit and register checks of the idle block.
    test=aligned              top        all lanes aligned at full rate, probes together, configuration reads
    test=backpressure         top        transmit credits withheld past the ride-out time, buffers filled at every pointer position
    test=servo                top        far time of day ahead, behind, across the wrap, 2^38 apart
-   test=lost_cell            top        cells lost by the far end, sequence gaps
+   test=lost_cell            top        cells lost by the far end, ten credit stops in loopback, every lane's latency against its spread on time
    test=playout              top        macro collisions, releases of all lanes at once, full queues, release latency on even and odd cycles
    test=credits              top        single-cell traffic, credit collisions, ``TX_CREDITS`` writes
    test=errors               top        receive gaps, stray beats, bad kinds and targets, overflows
@@ -1270,6 +1293,11 @@ sees, and ends in the credit and register checks of the idle block.
    test=lane_reset           top        receive and transmit resets of one lane, stopped ``rx_clk``
    test=core_reset           top        core resets in traffic with cells held in the fabric
    test=reset_all            top        all resets together, random starts, swept reset edges
+   test=credit_zero          top        ``TX_CREDITS`` written to 0, a read, and 16 written back with nothing in flight
+   test=credit_reads         top        six reads between writes of 0 and 16 to ``TX_CREDITS``, four answered and two dropped
+   test=rx_reset_latency     top        eight receive resets of each lane in loopback, every later block within one block of the start
+   test=start_levels         top        restarts at high and low start levels, cells lost before and after each start
+   test=due_pairs            top        two due cells back to back into an empty queue, a start at level 8
    test=basic                lane       cells through both paths
    test=registers            lane       reset values, W1C, saturating counters, LO and HI snapshots
    test=servo                lane       the model's servo cases, lock, slew, probe ids
@@ -1278,6 +1306,14 @@ sees, and ends in the credit and register checks of the idle block.
    test=resets               lane       each reset and the first access after it
    test=fifo                 lane       transmit FIFO space at the seven-place boundary, every start level
    test=status               lane       STATUS kept against register accesses in every cycle around a drop
+   test=start_loss           lane       cells lost before the start at levels 16, 22 and 28
+   test=arrival_pause        lane       far-end receive pauses of whole blocks without a sequence gap
+   test=far_restart          lane       far-end restarts with sequence numbers from 0 on the same grid
+   test=loss_walk            lane       sixty far-end losses, every block against the spread of cells on time
+   test=pause_bound          lane       far-end receive pauses, every block within one block of the run's start, no carry-over
+   test=pause_walk           lane       far-end receive pauses, every block against the spread of cells on time (known miss)
+   test=stall_overflow       lane       PCS stalls of 8 to 14 cycles, at most one cell dropped and no filler for it
+   test=start_crossing       lane       ``TX_START_LEVEL`` crossing bit by bit around a ``tx_clk`` edge
    ========================= ========== ===============================================================
 
 13.4 Test plan

@@ -284,8 +284,9 @@ class Servo:
 # Transmit side: sequence check, start and holds
 # ----------------------------------------------------------------------------
 
-LATE_GAP = 10
-OLD_WAIT = 64
+LATE_GAP   = 10
+OLD_WAIT   = 256
+GAP_WINDOW = 3
 
 
 class SequenceCheck:
@@ -300,10 +301,15 @@ class SequenceCheck:
         self.gap_cells = 0
 
     def cell(self, sequence):
+        """Sequence gap of the cell, 0 for the first after a reset"""
         sequence %= SEQUENCE_RANGE
-        if self.expected is not None and sequence != self.expected:
-            self.gap_cells = min(COUNTER_MAX, self.gap_cells + 1)
+        gap = 0
+        if self.expected is not None:
+            gap = (sequence - self.expected) % SEQUENCE_RANGE
+            if gap:
+                self.gap_cells = min(COUNTER_MAX, self.gap_cells + 1)
         self.expected = (sequence + 1) % SEQUENCE_RANGE
+        return gap
 
 
 def start_depth(start_level):
@@ -314,15 +320,50 @@ def start_depth(start_level):
 
 
 def is_late(arrival, previous_arrival):
-    """A cell that arrives 10 or more cycles after the one before it"""
+    """A cell that arrives 10 or more cycles after the one before it; the
+    first after a reset has none before it and is late"""
     if previous_arrival is None:
         return True
     return arrival - previous_arrival >= LATE_GAP
 
 
-def block0_time(head_time, arrival, late, previous_wait):
-    """tx_clk cycle in which block 0 leaves, once it is at the head"""
-    wait = head_time - arrival
-    if late and wait < OLD_WAIT and wait < previous_wait:
-        return arrival + previous_wait
-    return head_time
+def is_old(wait):
+    """An arrival stamp is old 256 cycles after it was taken"""
+    return wait >= OLD_WAIT
+
+
+def gap_slot(since_first, arrival_gap):
+    """Whether a cell after whole cells lost leaves in this slot. since_first
+    counts the slots since the one that sent the last block 0, so that it is
+    7 for a cell on time, and arrival_gap is the cell's arrival less that of
+    the cell sent last."""
+    on_grid = since_first % CELL_BLOCKS == 0 and since_first >= arrival_gap - GAP_WINDOW
+    return on_grid or since_first > arrival_gap + GAP_WINDOW
+
+
+def block0_held(since_first, wait, arrival_gap, run_wait, late, gap=False, dropped=False):
+    """Whether block 0 at the head is held in a slot, a gap filler sent
+    instead. since_first is None before the run's first block 0 has been
+    sent, and arrival_gap None when it is not known (either arrival old).
+    run_wait is the wait of the run's first block 0, 0 if that was old."""
+    if since_first is None or dropped:
+        return False
+    if gap and arrival_gap is not None:
+        return not gap_slot(since_first, arrival_gap)
+    return late and wait < run_wait and not is_old(wait)
+
+
+def block0_time(head_time, arrival, last_first, last_arrival, run_wait, late, gap=False, dropped=False):
+    """tx_clk cycle in which block 0 leaves, once it is at the head, with a
+    slot in every cycle. last_first is the cycle that sent the last block 0
+    of the run, None before the first, and last_arrival that cell's arrival."""
+    if last_first is None:
+        return head_time
+    time = head_time
+    while True:
+        arrival_gap = None
+        if last_arrival is not None and not is_old(time - arrival) and not is_old(time - last_arrival):
+            arrival_gap = arrival - last_arrival
+        if not block0_held(time - last_first, time - arrival, arrival_gap, run_wait, late, gap, dropped):
+            return time
+        time += 1

@@ -172,15 +172,71 @@ class TransmitOutput(unittest.TestCase):
         self.assertFalse(model.is_late(109, 100))
         self.assertTrue(model.is_late(110, 100))
 
+    def test_old(self):
+        self.assertFalse(model.is_old(255))
+        self.assertTrue(model.is_old(256))
+
+    def test_sequence_gap(self):
+        check = model.SequenceCheck()
+        self.assertEqual(check.cell(40), 0)
+        self.assertEqual(check.cell(42), 1)
+        self.assertEqual(check.cell(43), 0)
+        self.assertEqual(check.cell(1), 21)
+
+    def test_gap_slot(self):
+        # One cell lost: 14 slots after the block 0 before it, within 3
+        for arrival_gap in (11, 14, 17):
+            self.assertFalse(model.gap_slot(7, arrival_gap))
+            self.assertFalse(model.gap_slot(13, arrival_gap))
+            self.assertTrue(model.gap_slot(14, arrival_gap))
+        # The window's edges
+        self.assertTrue(model.gap_slot(7, 10))
+        self.assertFalse(model.gap_slot(14, 18))
+        self.assertTrue(model.gap_slot(21, 18))
+        # A slot that has passed sends block 0 at once
+        self.assertFalse(model.gap_slot(17, 14))
+        self.assertTrue(model.gap_slot(18, 14))
+
     def test_hold(self):
-        # Lost cell: block 0 at the head after 7 cycles, held to the previous 14
-        self.assertEqual(model.block0_time(207, 200, True, 14), 214)
-        # On time: never held
-        self.assertEqual(model.block0_time(207, 200, False, 14), 207)
-        # Waited long enough already
-        self.assertEqual(model.block0_time(216, 200, True, 14), 216)
-        # Old cells are never held
-        self.assertEqual(model.block0_time(264, 200, True, 80), 264)
+        # None sent yet in the run, and the first cell after a drop
+        self.assertFalse(model.block0_held(None, 0, 14, 14, True, True))
+        self.assertFalse(model.block0_held(7, 0, 14, 14, True, True, True))
+        # Sequence gap with a known arrival gap: the multiple of seven slots
+        self.assertTrue(model.block0_held(7, 0, 14, 14, True, True))
+        self.assertTrue(model.block0_held(13, 6, 14, 14, True, True))
+        self.assertFalse(model.block0_held(14, 7, 14, 14, True, True))
+        self.assertFalse(model.block0_held(14, 7, 14, 30, True, True))
+        # Sequence gap without time lost
+        self.assertFalse(model.block0_held(7, 14, 7, 14, False, True))
+        # Sequence gap with an unknown arrival gap: the run's first wait
+        self.assertTrue(model.block0_held(20, 13, None, 14, True, True))
+        self.assertFalse(model.block0_held(20, 14, None, 14, True, True))
+        # Late without a gap: the run's first wait, never when old
+        self.assertTrue(model.block0_held(7, 13, 25, 14, True))
+        self.assertFalse(model.block0_held(7, 14, 25, 14, True))
+        self.assertTrue(model.block0_held(7, 255, 300, 300, True))
+        self.assertFalse(model.block0_held(7, 256, 300, 300, True))
+        # On time
+        self.assertFalse(model.block0_held(7, 5, 7, 14, False))
+
+    def test_block0_time(self):
+        # One cell lost, whatever the arrival rounds to
+        for arrival in (203, 204, 205):
+            self.assertEqual(model.block0_time(207, arrival, 200, 190, 14, True, True), 214)
+        # The slot has passed
+        self.assertEqual(model.block0_time(219, 204, 200, 190, 14, True, True), 219)
+        # Late without a gap: held to the run's first wait, so an arrival
+        # that rounds a cycle later leaves a cycle later
+        self.assertEqual(model.block0_time(215, 215, 200, 190, 14, True), 229)
+        self.assertEqual(model.block0_time(216, 216, 200, 190, 14, True), 230)
+        # A gap whose arrival gap is not known, the cell before it old
+        self.assertEqual(model.block0_time(264, 260, 250, 0, 14, True, True), 274)
+        # After a drop, on time and the first of the run
+        self.assertEqual(model.block0_time(207, 204, 200, 190, 14, True, True, True), 207)
+        self.assertEqual(model.block0_time(207, 197, 200, 190, 14, False), 207)
+        self.assertEqual(model.block0_time(207, 200, None, None, 14, True, True), 207)
+        # An old cell is never held
+        self.assertEqual(model.block0_time(400, 100, 390, 90, 300, True), 400)
 
 
 class Vectors(unittest.TestCase):

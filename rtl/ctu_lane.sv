@@ -358,6 +358,8 @@ module ctu_lane #(
   logic [72:0] entry_high;
   logic        head_valid;
   logic [72:0] head_entry;
+  logic [1:0]  cell_info;
+  logic [1:0]  head_info;
   logic [5:0]  level;
   logic        pop;
   logic        underrun_tx;
@@ -376,6 +378,7 @@ module ctu_lane #(
     .write_high   (write_high),
     .entry_low    (entry_low),
     .entry_high   (entry_high),
+    .cell_info    (cell_info),
     .tx_overflow  (tx_overflow),
     .seq_gap      (seq_gap)
   );
@@ -391,10 +394,12 @@ module ctu_lane #(
     .write_high   (write_high),
     .entry_low    (entry_low),
     .entry_high   (entry_high),
+    .cell_info    (cell_info),
     .tx_clk       (tx_clk),
     .tx_rst_n     (tx_reset_n),
     .head_valid   (head_valid),
     .head_entry   (head_entry),
+    .head_info    (head_info),
     .level        (level),
     .pop          (pop)
   );
@@ -421,6 +426,7 @@ module ctu_lane #(
     .start_level  (start_level_tx),
     .head_valid   (head_valid),
     .head_entry   (head_entry),
+    .head_info    (head_info),
     .level        (level),
     .pop          (pop),
     .pcs_tx_ready (pcs_tx_ready),

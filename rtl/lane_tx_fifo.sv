@@ -15,12 +15,14 @@ module lane_tx_fifo (
   input  logic        write_high,
   input  logic [72:0] entry_low,
   input  logic [72:0] entry_high,
+  input  logic [1:0]  cell_info,
 
   // Transmit side
   input  logic        tx_clk,
   input  logic        tx_rst_n,
   output logic        head_valid,
   output logic [72:0] head_entry,
+  output logic [1:0]  head_info,
   output logic [5:0]  level,
   input  logic        pop
 );
@@ -110,6 +112,30 @@ module lane_tx_fifo (
       end
 
       assign storage[b][i] = entry;
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Cell information
+  // ------------------------------------------------------------------------
+  // Written at the acceptance, before the cell's block 0, and read while
+  // that block 0 is at the head. Four cells fill the FIFO, so the entry of a
+  // fifth is claimed only after the first one's block 0 has left.
+  logic [1:0] cell_flags [4];
+  logic [1:0] flag_write;
+  logic [1:0] flag_read;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || read_reset) begin
+      flag_write <= 2'd0;
+    end else if (cell_reserve) begin
+      flag_write <= flag_write + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cell_reserve) begin
+      cell_flags[flag_write] <= cell_info;
     end
   end
 
@@ -216,6 +242,16 @@ module lane_tx_fifo (
 
   assign head_valid = (bank_used[read_parity] != 5'd0);
   assign head_entry = storage[read_parity][read_count[read_parity][3:0]];
+
+  always_ff @(posedge tx_clk) begin
+    if (!tx_rst_n) begin
+      flag_read <= 2'd0;
+    end else if (pop && head_entry[72]) begin
+      flag_read <= flag_read + 2'd1;
+    end
+  end
+
+  assign head_info = cell_flags[flag_read];
 
   // Blocks readable in order, counted from the head bank
   assign head_used  = bank_used[read_parity];

@@ -8,11 +8,13 @@ module lane_tx_out (
   input  logic        rst_n,
   input  logic [5:0]  start_level,
 
-  // Transmit FIFO head, {first, 6'b0, block[65:0]}
+  // Transmit FIFO head, {first, 6'b0, block[65:0]}, and the head cell's
+  // {dropped before it, sequence gap}
   input  logic        head_valid,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [72:0] head_entry,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [1:0]  head_info,
   input  logic [5:0]  level,
   output logic        pop,
 
@@ -27,7 +29,7 @@ module lane_tx_out (
   import ctu_pkg::*;
 
   localparam int         STAMPS   = 4;
-  localparam logic [6:0] LATE_GAP = 7'd10;
+  localparam logic [8:0] LATE_GAP = 9'd10;
 
   // ------------------------------------------------------------------------
   // Start depth
@@ -60,7 +62,7 @@ module lane_tx_out (
   // places from the head. It arrives when the level passes it. Cells released
   // four core cycles apart can pass the synchronizer at one edge, so two are
   // stamped.
-  logic [6:0] now;
+  logic [8:0] now;
   logic [5:0] next_first;
   logic       arrive_first;
   logic       arrive_second;
@@ -68,9 +70,9 @@ module lane_tx_out (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      now <= 7'd0;
+      now <= 9'd0;
     end else begin
-      now <= now + 7'd1;
+      now <= now + 9'd1;
     end
   end
 
@@ -93,9 +95,9 @@ module lane_tx_out (
   // claims 32 places at most, seven for each cell, so four stamps are the
   // most. The pointers carry a lap bit above the index.
   //
-  // A stamp is marked old 64 cycles after it was taken, before the counter
+  // A stamp is marked old 256 cycles after it was taken, before the counter
   // comes round, so a cell held up behind the client never looks young.
-  logic [6:0]        stamp [STAMPS];
+  logic [8:0]        stamp [STAMPS];
   logic [STAMPS-1:0] stamp_old;
   logic [STAMPS-1:0] stamp_late;
   logic [2:0]        stamp_write;
@@ -107,7 +109,7 @@ module lane_tx_out (
   // A cell is late when it arrives 10 or more cycles after the cell before
   // it, three more than a cell's length on the grid, so arrival jitter never
   // marks it. The first cell after a reset has none before it.
-  logic [6:0] last_arrival;
+  logic [8:0] last_arrival;
   logic       last_old;
   logic       first_late;
 
@@ -115,12 +117,12 @@ module lane_tx_out (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      last_arrival <= 7'd0;
+      last_arrival <= 9'd0;
       last_old     <= 1'b1;
     end else if (arrive_first) begin
       last_arrival <= now;
       last_old     <= 1'b0;
-    end else if (now == (last_arrival ^ 7'h40)) begin
+    end else if (now == (last_arrival ^ 9'h100)) begin
       last_old     <= 1'b1;
     end
   end
@@ -149,7 +151,7 @@ module lane_tx_out (
         stamp[i]      <= now;
         stamp_old[i]  <= 1'b0;
         stamp_late[i] <= 1'b0;
-      end else if (now == (stamp[i] ^ 7'h40)) begin
+      end else if (now == (stamp[i] ^ 9'h100)) begin
         stamp_old[i] <= 1'b1;
       end
     end
@@ -159,12 +161,12 @@ module lane_tx_out (
   // waited 0 cycles, and a block 0 without a stamp is taken as old.
   logic       head_old;
   logic       head_late;
-  logic [6:0] head_wait;
+  logic [8:0] head_wait;
   logic       cell_waiting;
 
   assign head_old     = stamps_empty ? !arrive_first : stamp_old[stamp_read[1:0]];
   assign head_late    = stamps_empty ? first_late : stamp_late[stamp_read[1:0]];
-  assign head_wait    = stamps_empty ? 7'd0 : (now - stamp[stamp_read[1:0]]);
+  assign head_wait    = stamps_empty ? 9'd0 : (now - stamp[stamp_read[1:0]]);
   assign cell_waiting = !stamps_empty || arrive_first;
 
   // ------------------------------------------------------------------------
@@ -176,26 +178,15 @@ module lane_tx_out (
   logic       load;
   logic       depth_reached;
   logic       head_first;
-  logic [5:0] last_wait;
   logic       gap_fill;
 
-  assign depth_reached = head_old || (head_wait >= {2'b00, depth_blocks});
+  assign depth_reached = head_old || (head_wait >= {4'd0, depth_blocks});
 
   // The reset term keeps a start level of 0 from counting underruns in reset
   assign start = rst_n && !started &&
                  ((level >= start_level) || (wait_start && cell_waiting && depth_reached));
   assign slot  = rst_n && started && pcs_tx_ready;
   assign load  = start || slot;
-
-  // Block 0 of a late cell is held until it has waited as long as block 0 of
-  // the cell before it, so client time lost before it keeps its length at the
-  // output. The start's own load is never held.
-  assign head_first = head_valid && head_entry[72];
-  assign gap_fill   = slot && head_first && head_late && !head_old &&
-                      (head_wait < {1'b0, last_wait});
-
-  assign pop      = load && head_valid && !gap_fill;
-  assign underrun = load && !head_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -205,14 +196,77 @@ module lane_tx_out (
     end
   end
 
-  // Wait of the last block 0 sent, saturating
+  // Slots since the last block 0 sent, and the same modulo 7. The count
+  // wraps only after 512 slots, by which time the last block 0's arrival
+  // stamp is old and the count is not used.
+  logic [8:0] since_first;
+  logic [2:0] since_phase;
+  logic       first_seen;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      last_wait <= 6'd0;
+      since_first <= 9'd0;
+      since_phase <= 3'd0;
+      first_seen  <= 1'b0;
     end else if (first_sent) begin
-      last_wait <= (head_old || head_wait[6]) ? 6'h3F : head_wait[5:0];
+      since_first <= 9'd1;
+      since_phase <= 3'd1;
+      first_seen  <= 1'b1;
+    end else if (load) begin
+      since_first <= since_first + 9'd1;
+      since_phase <= (since_phase == 3'd6) ? 3'd0 : since_phase + 3'd1;
     end
   end
+
+  // Arrival of the last block 0 sent, and the wait of the run's first one
+  logic [8:0] sent_arrival;
+  logic       sent_old;
+  logic [8:0] run_wait;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sent_old <= 1'b1;
+    end else if (first_sent) begin
+      sent_arrival <= now - head_wait;
+      sent_old     <= head_old;
+    end else if (now == (sent_arrival ^ 9'h100)) begin
+      sent_old <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (first_sent && !first_seen) begin
+      run_wait <= head_old ? 9'd0 : head_wait;
+    end
+  end
+
+  // A cell after a sequence gap lost whole cells at the far end, so its
+  // block 0 leaves on the multiple of seven slots nearest to its arrival
+  // gap, which two arrival stamps give within a slot. A late cell without a
+  // gap lost part of a cell and is held to the run's first wait instead.
+  // The first cell after a drop at a full FIFO is never held, so the dropped
+  // cell's places stay free. The start's own load is never held.
+  logic       head_dropped;
+  logic       head_gap;
+  logic [8:0] arrival_gap;
+  logic       gap_known;
+  logic       gap_slot;
+  logic       pause_hold;
+  logic       gap_hold;
+
+  assign head_first   = head_valid && head_entry[72];
+  assign head_dropped = head_info[1];
+  assign head_gap     = head_info[0];
+  assign arrival_gap  = (now - head_wait) - sent_arrival;
+  assign gap_known    = first_seen && !sent_old && !head_old;
+  assign gap_slot     = (({1'b0, since_first} + 10'd3 >= {1'b0, arrival_gap}) && (since_phase == 3'd0)) ||
+                        ({1'b0, since_first} > {1'b0, arrival_gap} + 10'd3);
+  assign pause_hold   = first_seen && head_late && !head_old && (head_wait < run_wait);
+  assign gap_hold     = gap_known ? !gap_slot : pause_hold;
+  assign gap_fill     = slot && head_first && !head_dropped && (head_gap ? gap_hold : pause_hold);
+
+  assign pop      = load && head_valid && !gap_fill;
+  assign underrun = load && !head_valid;
 
   // ------------------------------------------------------------------------
   // Output register

@@ -21,6 +21,7 @@ module lane_tx_unpack (
   output logic         write_high,
   output logic [72:0]  entry_low,
   output logic [72:0]  entry_high,
+  output logic [1:0]   cell_info,
 
   // Events
   output logic         tx_overflow,
@@ -69,6 +70,22 @@ module lane_tx_unpack (
       expected <= cell_sequence + 6'd1;
     end
   end
+
+  // A cell dropped at a full FIFO is marked on the next accepted cell, which
+  // the output then sends without a hold
+  logic dropped;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || read_reset) begin
+      dropped <= 1'b0;
+    end else if (overflow_drop) begin
+      dropped <= 1'b1;
+    end else if (accept) begin
+      dropped <= 1'b0;
+    end
+  end
+
+  assign cell_info = {dropped, gap != 6'd0};
 
   // ------------------------------------------------------------------------
   // Beats 1 to 3

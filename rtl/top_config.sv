@@ -53,9 +53,13 @@ module top_config (
   localparam logic [5:0] ADDR_TX_CREDIT_COUNT = 6'd2;
   localparam logic [5:0] ADDR_RX_DROPS        = 6'd3;
 
-  // Cycles from the grant to the load of beat 0, so that the beat reaches the
+  // Stages from the grant to the load of beat 0, so that the beat reaches the
   // arbiter's merge when a lane's beat 0 would
-  localparam logic [2:0] EMIT_WAIT = 3'(LANE_GRANT_TO_DATA);
+  localparam int         EMIT_STAGES  = LANE_GRANT_TO_DATA + 1;
+
+  // Response queue and credit stall
+  localparam int         RESPONSES    = 4;
+  localparam logic [7:0] STALL_CYCLES = 8'd128;
 
   // ------------------------------------------------------------------------
   // Access sequence
@@ -66,23 +70,20 @@ module top_config (
     LANE_WAIT
   } state_t;
 
-  typedef enum logic [1:0] {
-    FREE,
-    RESPOND,
-    EMIT
-  } response_state_t;
-
   state_t          state;
-  response_state_t response_state;
   logic            access_write;
   logic [3:0]      access_target;
   logic [5:0]      access_register;
   logic [31:0]     access_data;
   logic            target_lane;
   logic            target_top;
-  logic            read_blocked;
+  logic            head_read;
+  logic            read_held;
+  logic            read_discard;
+  logic            access_start;
   logic            read_done;
-  logic [2:0]      emit_wait;
+  logic            response_full;
+  logic            credit_stalled;
   logic [7:0]      lane_request;
   logic [7:0]      rvalid_q;
   logic [31:0]     rdata_q [8];
@@ -90,18 +91,18 @@ module top_config (
   logic            top_write;
   logic            bad_target;
   logic [31:0]     top_read_data;
-  logic [3:0]      response_target;
-  logic [5:0]      response_register;
-  logic            response_error;
-  logic [31:0]     response_value;
   logic [3:0]      status;
   logic [15:0]     rx_drops;
 
-  // A read stays in the control buffer while the previous response waits for
-  // its grant or its beat, because there is one response register. Writes
-  // are taken meanwhile, so a write can restore credits behind a read.
-  assign read_blocked = !control_write && response_state != FREE;
-  assign control_pop  = state == IDLE && !control_empty && !read_blocked;
+  // A read waits at the head of the control buffer while every response
+  // entry is taken. It is discarded instead once the transmit credit count
+  // has stalled at zero or below, because the entries cannot drain then and
+  // a later write to TX_CREDITS must still be reached.
+  assign head_read    = !control_write;
+  assign read_held    = head_read && response_full && !credit_stalled;
+  assign control_pop  = state == IDLE && !control_empty && !read_held;
+  assign read_discard = control_pop && head_read && response_full;
+  assign access_start = control_pop && !read_discard;
 
   assign target_lane = !access_target[3];
   assign target_top  = access_target == TARGET_TOP;
@@ -114,7 +115,7 @@ module top_config (
 
   ctu_clock_gate u_access_gate (
     .clk         (clk),
-    .enable      (control_pop),
+    .enable      (access_start),
     .test_enable (scan_en),
     .gated_clk   (access_clk)
   );
@@ -134,7 +135,7 @@ module top_config (
       lane_request <= 8'd0;
       case (state)
         IDLE: begin
-          if (control_pop)
+          if (access_start)
             state <= ACCESS;
         end
         ACCESS: begin
@@ -155,6 +156,28 @@ module top_config (
   end
 
   // ------------------------------------------------------------------------
+  // Transmit credit stall
+  // ------------------------------------------------------------------------
+  // The count touches zero in normal traffic, so a stall is declared only
+  // after STALL_CYCLES, twice the longest round trip of a credit. A write to
+  // TX_CREDITS restarts the wait, because the count shows the write only two
+  // cycles later and the read behind it must not be discarded meanwhile.
+  logic [7:0] stall_count;
+  logic       credits_write;
+
+  assign credits_write  = top_write && access_register == ADDR_TX_CREDITS;
+  assign credit_stalled = stall_count == STALL_CYCLES;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      stall_count <= 8'd0;
+    else if (credit_count != 8'd0 || credits_write)
+      stall_count <= 8'd0;
+    else if (!credit_stalled)
+      stall_count <= stall_count + 8'd1;
+  end
+
+  // ------------------------------------------------------------------------
   // Read result
   // ------------------------------------------------------------------------
   always_comb begin
@@ -167,54 +190,62 @@ module top_config (
     endcase
   end
 
+  // ------------------------------------------------------------------------
+  // Response queue
+  // ------------------------------------------------------------------------
+  logic [1:0]             response_write_pointer;
+  logic [1:0]             response_read_pointer;
+  logic [2:0]             response_count;
+  logic [EMIT_STAGES-1:0] emit_delay;
+  logic                   response_emit;
+
+  assign response_full = response_count == 3'(RESPONSES);
+  assign response_emit = emit_delay[EMIT_STAGES-1];
+
+  // Grants arrive in queue order and at least four cycles apart, so the
+  // head entry is always the one whose grant leaves the delay line.
   always_ff @(posedge clk) begin
-    if (read_done) begin
-      response_target   <= access_target;
-      response_register <= access_register;
-      response_error    <= !target_lane && !target_top;
-      if (target_lane)
-        response_value <= rdata_q[access_target[2:0]];
-      else
-        response_value <= target_top ? top_read_data : 32'd0;
+    if (!rst_n) begin
+      response_write_pointer <= 2'd0;
+      response_read_pointer  <= 2'd0;
+      response_count         <= 3'd0;
+      response_avail         <= 1'b0;
+      emit_delay             <= '0;
+    end else begin
+      response_avail <= read_done;
+      emit_delay     <= {emit_delay[EMIT_STAGES-2:0], response_grant};
+      if (read_done)
+        response_write_pointer <= response_write_pointer + 2'd1;
+      if (response_emit)
+        response_read_pointer <= response_read_pointer + 2'd1;
+      response_count <= response_count + {2'd0, read_done} - {2'd0, response_emit};
     end
   end
 
-  // ------------------------------------------------------------------------
-  // Response sequence
-  // ------------------------------------------------------------------------
+  logic [3:0]  entry_target   [RESPONSES];
+  logic [5:0]  entry_register [RESPONSES];
+  logic        entry_error    [RESPONSES];
+  logic [31:0] entry_value    [RESPONSES];
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      response_state <= FREE;
-      response_avail <= 1'b0;
-      emit_wait      <= 3'd0;
-    end else begin
-      response_avail <= read_done;
-      case (response_state)
-        FREE: begin
-          if (read_done)
-            response_state <= RESPOND;
-        end
-        RESPOND: begin
-          if (response_grant) begin
-            emit_wait      <= EMIT_WAIT;
-            response_state <= EMIT;
-          end
-        end
-        EMIT: begin
-          if (emit_wait == 3'd0)
-            response_state <= FREE;
-          else
-            emit_wait <= emit_wait - 3'd1;
-        end
-        default: response_state <= FREE;
-      endcase
+    if (read_done) begin
+      entry_target[response_write_pointer]   <= access_target;
+      entry_register[response_write_pointer] <= access_register;
+      entry_error[response_write_pointer]    <= !target_lane && !target_top;
+      if (target_lane)
+        entry_value[response_write_pointer] <= rdata_q[access_target[2:0]];
+      else
+        entry_value[response_write_pointer] <= target_top ? top_read_data : 32'd0;
     end
   end
 
   // ------------------------------------------------------------------------
   // Response cell
   // ------------------------------------------------------------------------
+  logic [3:0]   response_target;
   logic [127:0] response_beat;
+
+  assign response_target = entry_target[response_read_pointer];
 
   always_comb begin
     response_beat                                      = 128'd0;
@@ -222,14 +253,14 @@ module top_config (
     response_beat[64 + HDR_LANE_HI : 64 + HDR_LANE_LO] = response_target[3] ? 3'd0 : response_target[2:0];
     response_beat[64 + HDR_KIND_HI : 64 + HDR_KIND_LO] = KIND_CFG_RSP;
     response_beat[51:48]                               = response_target;
-    response_beat[46]                                  = response_error;
-    response_beat[45:40]                               = response_register;
-    response_beat[31:0]                                = response_value;
+    response_beat[46]                                  = entry_error[response_read_pointer];
+    response_beat[45:40]                               = entry_register[response_read_pointer];
+    response_beat[31:0]                                = entry_value[response_read_pointer];
   end
 
   // Beat 0 only. Beats 1 to 3 of a response are zero.
   always_ff @(posedge clk) begin
-    if (response_state == EMIT && emit_wait == 3'd0)
+    if (response_emit)
       response_data <= response_beat;
     else
       response_data <= 128'd0;
@@ -242,15 +273,16 @@ module top_config (
   logic [3:0]  status_clear;
   logic [16:0] drops_sum;
 
-  assign status_set   = {bad_target, flag_bad_kind, flag_overflow, flag_gap};
+  // A discarded read counts as a received cell dropped at a full buffer
+  assign status_set   = {bad_target, flag_bad_kind, flag_overflow || read_discard, flag_gap};
   assign status_clear = (top_write && access_register == ADDR_STATUS) ? access_data[3:0] : 4'd0;
-  assign drops_sum    = {1'b0, rx_drops} + {15'd0, drop_count};
+  assign drops_sum    = {1'b0, rx_drops} + {15'd0, drop_count} + {16'd0, read_discard};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tx_credits   <= 8'd16;
       credit_delta <= 9'd0;
-    end else if (top_write && access_register == ADDR_TX_CREDITS) begin
+    end else if (credits_write) begin
       tx_credits   <= access_data[7:0];
       credit_delta <= {1'b0, access_data[7:0]} - {1'b0, tx_credits};
     end else begin

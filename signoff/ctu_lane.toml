@@ -155,8 +155,8 @@ reason = "the reset synchronizers keep their asynchronous flops and stay out of 
 # that covers them has passed its synchronizer
 [[crossing]]
 scheme = "qualified"
-from   = ["u_ingress_buffer.g_entry[*].entry[*]_reg", "u_tx_fifo.g_bank[*].g_entry[*].entry[*]_reg"]
-reason = "ingress entries are read in the core domain under the synchronized write pointer, and FIFO words in the transmit domain under the synchronized write pointers"
+from   = ["u_ingress_buffer.g_entry[*].entry[*]_reg", "u_tx_fifo.g_bank[*].g_entry[*].entry[*]_reg", "u_tx_fifo.cell_flags[*][*]_reg"]
+reason = "ingress entries are read in the core domain under the synchronized write pointer, FIFO words in the transmit domain under the synchronized write pointers, and a cell's flags, written at its acceptance before its block 0, while that block 0 is at the head"
 
 # The hold register changes only while no request is open, and the transmit
 # copy loads it when the synchronized request differs from the acknowledge

@@ -140,6 +140,7 @@ module ctu_lane_tb;
   logic tx_clk   = 1'b0;
   bit   rx_clock_on = 1'b1;
   bit   tx_clock_on = 1'b1;
+  real  tx_period   = TX_PERIOD;
 
   // Edges go at absolute times, so that rounding to the femtosecond never accumulates
   initial begin
@@ -163,7 +164,7 @@ module ctu_lane_tb;
   initial begin
     #(3.071);
     forever begin
-      #(TX_PERIOD / 2.0);
+      #(tx_period / 2.0);
       if (tx_clock_on || tx_clk) tx_clk = ~tx_clk;
     end
   end
@@ -866,6 +867,9 @@ module ctu_lane_tb;
     logic        restart;
   } release_t;
 
+  // Block 0 carries the two flags that the core side gives its cell, each
+  // as may and must: a sequence gap, and a cell dropped at the full FIFO
+  // since the one accepted before it
   typedef struct packed {
     logic [65:0] block;
     logic [2:0]  position;
@@ -874,6 +878,10 @@ module ctu_lane_tb;
     logic        settles;
     logic        may_not_fit;
     logic        restart;
+    logic        gap_may;
+    logic        gap_must;
+    logic        dropped_may;
+    logic        dropped_must;
     logic [31:0] cell_number;
     longint      write_ps;
     longint      due_ps;
@@ -901,6 +909,7 @@ module ctu_lane_tb;
   longint      tx_fall_ps = 0;
   longint      tx_rise_ps = 0;
   int          tx_ready_mode = 1;
+  int          tx_stall = 0;
   int          ready_budget = 0;
   bit          tx_untracked = 1'b0;
   bit          seq_expected_valid = 1'b0;
@@ -930,18 +939,34 @@ module ctu_lane_tb;
   localparam longint NEVER          = 64'h3FFF_FFFF_FFFF_FFFF;
   localparam longint EDGE_MARGIN    = 3;
   localparam longint LATE_GAP       = 10;
-  localparam longint HOLD_LIMIT     = 64;
+  localparam longint OLD_WAIT       = 256;
+  localparam longint GAP_WINDOW     = 3;
   localparam longint LEVEL_CROSSING = 5;
+
+  // A hold to the run's first wait has ended by this wait, because that
+  // wait is at most the start depth of 21 at start levels from 1 to 28
+  localparam longint HOLD_SETTLE    = 64;
 
   longint      tx_cycle = 0;
   longint      load_cycle = 0;
 
-  // Block 0 sent last: its earliest arrival, the spread of its arrival and
-  // its wait counted from the earliest arrival
+  // Block 0 sent last: its earliest arrival and the spread of its arrival
   bit          prev_known = 1'b0;
   longint      prev_arrive = 0;
   longint      prev_spread = 0;
-  longint      prev_wait = 0;
+
+  // Loads since the start, the start's own being 1, the load that sent the
+  // last block 0 (-1 for none in this run) and the wait of the run's first
+  // block 0
+  longint      load_index = 0;
+  longint      first_index = -1;
+  longint      run_wait_low = 0;
+  longint      run_wait_high = 0;
+
+  // Whether the last cell released since the reset was dropped at the full
+  // FIFO, which marks the next accepted cell
+  bit          drop_last_may = 1'b0;
+  bit          drop_last_must = 1'b0;
 
   // pcs_tx_valid is 0 from the third tx_clk edge after a reset reaches the
   // transmit side
@@ -1013,6 +1038,8 @@ module ctu_lane_tb;
     bit         after_reset;
     bit         may_not_fit;
     longint     edge_ps;
+    bit         dropped_may;
+    bit         dropped_must;
     tx_entry_t  entry;
     blocks = unpack_cell(beats);
     seq_number = beats[0][123:118];
@@ -1024,6 +1051,8 @@ module ctu_lane_tb;
     if (seq_expected_valid) gap = int'(6'(seq_number - seq_expected));
     seq_expected_valid = 1'b1;
     seq_expected = seq_number + 6'd1;
+    dropped_may = drop_last_may;
+    dropped_must = drop_last_must;
 
     // 32 places; the core side sees the read side up to two blocks late and
     // the presented block may already have left the FIFO
@@ -1031,6 +1060,8 @@ module ctu_lane_tb;
       tx_overflows_low++;
       tx_overflows_high++;
       flag_raise(STATUS_TX_OVERFLOW, 1'b1);
+      drop_last_may = 1'b1;
+      drop_last_must = 1'b1;
       return;
     end
     may_not_fit = (tx_accepted_high - tx_taken + 2 > 25);
@@ -1038,6 +1069,8 @@ module ctu_lane_tb;
       tx_overflows_high++;
       flag_raise(STATUS_TX_OVERFLOW, 1'b0);
     end
+    drop_last_may = may_not_fit;
+    drop_last_must = 1'b0;
 
     // The sequence number sets no filler
     if (gap > 0 && !after_reset) begin
@@ -1054,6 +1087,10 @@ module ctu_lane_tb;
       entry.settles = after_reset;
       entry.may_not_fit = may_not_fit;
       entry.restart = restart && (b == 0);
+      entry.gap_may = (gap != 0);
+      entry.gap_must = (gap != 0) && !after_reset;
+      entry.dropped_may = dropped_may;
+      entry.dropped_must = dropped_must && !after_reset;
       entry.cell_number = tx_cells_released;
       entry.write_ps = edge_ps + longint'(CORE_PERIOD * 1000.0) * ((b == 0) ? 2 : (b + 1) / 2 + 2);
       entry.due_ps = (due_ps == 0) ? 0 : due_ps + longint'(TX_PERIOD * 1000.0) * b;
@@ -1072,6 +1109,9 @@ module ctu_lane_tb;
     seq_expected_valid = 1'b0;
     tx_presented = 1'b0;
     prev_known = 1'b0;
+    first_index = -1;
+    drop_last_may = 1'b0;
+    drop_last_must = 1'b0;
     latency_known = 1'b0;
     latency_active = 1'b1;
     blocks_since_start = 0;
@@ -1132,25 +1172,65 @@ module ctu_lane_tb;
   // Holds
   // --------------------------------------------------------------------------
 
-  // A late block 0 may be held while its wait is below that of the block 0
-  // sent before it, and never from a wait of 64. Waits and gaps count from
-  // the earliest arrivals, so the bounds take the doubt in each arrival, and
-  // the release at 64 is allowed a cycle early.
-  function automatic bit hold_allowed(tx_entry_t entry, longint load);
-    longint target;
-    if (!prev_known || !entry.first) return 1'b0;
-    if (entry.arrive_high - prev_arrive < LATE_GAP) return 1'b0;
-    target = (prev_wait < HOLD_LIMIT) ? prev_wait : HOLD_LIMIT;
-    return load - entry.arrive_high < target;
+  // A block 0 with a sequence gap and a known arrival gap A leaves in the
+  // first slot x since the last block 0 that is a multiple of seven from
+  // A - 3 on, or that is past A + 3
+  function automatic bit gap_slot(longint since, longint arrival_gap);
+    return (since % 7 == 0 && since >= arrival_gap - GAP_WINDOW) || since > arrival_gap + GAP_WINDOW;
   endfunction
 
-  function automatic bit hold_required(tx_entry_t entry, longint load);
-    longint target;
-    if (!prev_known || !entry.first) return 1'b0;
-    if (entry.arrive_low - (prev_arrive + prev_spread) < LATE_GAP) return 1'b0;
-    target = prev_wait - prev_spread;
-    if (target > HOLD_LIMIT - 1) target = HOLD_LIMIT - 1;
-    return load - entry.arrive_low < target;
+  // Block 0 at the head in a load: may be held when some reading of the
+  // arrival windows and flags holds it, must be when every one does. The
+  // start's load and the run's first block 0 are never held.
+  function automatic void hold_bounds(int head, longint load, output bit may, output bit must);
+    tx_entry_t entry;
+    longint    since;
+    longint    arrive_high;
+    longint    prev_high;
+    longint    wait_low;
+    longint    wait_high;
+    longint    gap_low;
+    longint    gap_high;
+    bit        known_may;
+    bit        known_must;
+    bit        late_may;
+    bit        late_must;
+    bit        gap_rule_may;
+    bit        gap_rule_must;
+    bit        gap_hold_may;
+    bit        gap_hold_must;
+    bit        pause_may;
+    bit        pause_must;
+    entry = tx_expect[head];
+    may = 1'b0;
+    must = 1'b0;
+    if (!entry.first || load_index <= 1 || first_index < 0) return;
+
+    // Arrival windows; a block 0 at the head arrived by its load at the latest
+    arrive_high = (entry.arrive_high < load) ? entry.arrive_high : load;
+    prev_high = prev_arrive + prev_spread;
+    wait_low = load - arrive_high;
+    wait_high = load - entry.arrive_low;
+    gap_low = entry.arrive_low - prev_high;
+    gap_high = arrive_high - prev_arrive;
+    since = load_index - first_index;
+
+    // The lane may mark a stamp old from a wait of 256 or of 257
+    known_may = !prev_known || (wait_low <= OLD_WAIT && load - prev_high <= OLD_WAIT);
+    known_must = prev_known && wait_high < OLD_WAIT && load - prev_arrive < OLD_WAIT;
+    late_may = !prev_known || gap_high >= LATE_GAP;
+    late_must = prev_known && gap_low >= LATE_GAP;
+
+    // Gap rule, else the pause rule of a late cell
+    gap_rule_may = entry.gap_may && known_may;
+    gap_rule_must = entry.gap_must && known_must;
+    gap_hold_may = !prev_known || !gap_slot(since, gap_high);
+    gap_hold_must = prev_known && !gap_slot(since, gap_low);
+    pause_may = late_may && wait_low < run_wait_high && wait_low <= OLD_WAIT;
+    pause_must = late_must && wait_high < run_wait_low && wait_high < OLD_WAIT;
+
+    may = !entry.dropped_must && ((gap_rule_may && gap_hold_may) || (!gap_rule_must && pause_may));
+    must = !entry.dropped_may && (!gap_rule_may || gap_hold_must) && (gap_rule_must || pause_must);
   endfunction
 
   // --------------------------------------------------------------------------
@@ -1167,7 +1247,10 @@ module ctu_lane_tb;
         pcs_tx_ready = (ready_budget > 0 && pcs_tx_valid === 1'b1);
         if (pcs_tx_ready) ready_budget--;
       end
-      default: pcs_tx_ready = 1'b1;
+      default: begin
+        pcs_tx_ready = (tx_stall == 0);
+        if (tx_stall > 0) tx_stall--;
+      end
     endcase
     tx_slot();
     watch_slot();
@@ -1203,6 +1286,7 @@ module ctu_lane_tb;
           fail($sformatf("output started in tx_clk cycle %0d with %0d blocks written, before TX_START_LEVEL %0d allows it",
                          tx_cycle - 1, tx_expect.size(), model_start));
         tx_started = 1'b1;
+        load_index = 0;
       end else begin
         if (pcs_tx_valid !== 1'b0) fail("pcs_tx_valid is unknown");
         latest = start_latest();
@@ -1221,6 +1305,7 @@ module ctu_lane_tb;
       fail($sformatf("pcs_tx_block changed from %h to %h without pcs_tx_ready", tx_presented_block, pcs_tx_block));
     if (!tx_presented) begin
       load_cycle = tx_cycle - 1;
+      load_index++;
       if (pcs_tx_block == FILLER_BLOCK) filler_presented(load_cycle);
     end
     taken = pcs_tx_ready;
@@ -1231,12 +1316,14 @@ module ctu_lane_tb;
   endfunction
 
   // A filler counts as an underrun when its slot found the FIFO empty and
-  // not when it holds a late block 0, however long it waits for
-  // pcs_tx_ready. Each head that the FIFO may have is judged, passing over
-  // cells that may have been dropped.
+  // not when it holds a block 0, however long it waits for pcs_tx_ready.
+  // Each head that the FIFO may have is judged, passing over cells that may
+  // have been dropped.
   function automatic void filler_presented(longint load);
     bit empty;
     bit held;
+    bit may;
+    bit must;
     int head;
     tx_fillers++;
     empty = 1'b0;
@@ -1248,13 +1335,16 @@ module ctu_lane_tb;
         break;
       end
       if (load < tx_expect[head].arrive_high) empty = 1'b1;
-      if (load >= tx_expect[head].arrive_low && hold_allowed(tx_expect[head], load)) held = 1'b1;
+      if (load >= tx_expect[head].arrive_low) begin
+        hold_bounds(head, load, may, must);
+        if (may) held = 1'b1;
+      end
       if (!tx_expect[head].optional || !tx_expect[head].first) break;
       head += 7;
     end
     if (!empty && !held) begin
-      fail($sformatf("filler block in tx_clk cycle %0d while block %0d of cell %0d is readable from cycle %0d and not held",
-                     load, tx_expect[0].position, tx_expect[0].cell_number, tx_expect[0].arrive_high));
+      fail($sformatf("filler block in tx_clk cycle %0d, load %0d of the run, while block %0d of cell %0d is readable from cycle %0d and not held",
+                     load, load_index, tx_expect[0].position, tx_expect[0].cell_number, tx_expect[0].arrive_high));
     end else if (!held) begin
       underruns_low++;
       underruns_high++;
@@ -1267,6 +1357,9 @@ module ctu_lane_tb;
 
   function automatic void data_taken(logic [65:0] block, longint slot_ps, longint load, bit timed);
     longint latency;
+    longint arrive_high;
+    bit     may;
+    bit     must;
     if (tx_untracked) return;
     while (tx_expect.size() > 0 && tx_expect[0].optional && tx_expect[0].first && tx_expect[0].block != block) begin
       if (tx_expect[0].may_not_fit) begin
@@ -1289,14 +1382,27 @@ module ctu_lane_tb;
       fail($sformatf("block %0d of cell %0d left in tx_clk cycle %0d, before it was readable",
                      tx_expect[0].position, tx_expect[0].cell_number, load));
     if (tx_expect[0].first) begin
-      if (timed && hold_required(tx_expect[0], load))
-        fail($sformatf("cell %0d arrived %0d cycles after the cell before it and left after a wait of %0d cycles, the block 0 before it waited %0d",
-                       tx_expect[0].cell_number, tx_expect[0].arrive_low - prev_arrive, load - tx_expect[0].arrive_low, prev_wait));
+      if (timed) begin
+        hold_bounds(0, load, may, must);
+        if (must)
+          fail($sformatf("block 0 of cell %0d left %0d slots after the last block 0, with a wait of %0d cycles and an arrival gap of %0d cycles (sequence gap %b, first wait of the run %0d to %0d cycles), where it is held",
+                         tx_expect[0].cell_number, load_index - first_index, load - tx_expect[0].arrive_low,
+                         tx_expect[0].arrive_low - prev_arrive, tx_expect[0].gap_must, run_wait_low, run_wait_high));
+      end
+
+      // A block 0 with no latest arrival arrived at the latest in its load
+      arrive_high = (tx_expect[0].arrive_high < load) ? tx_expect[0].arrive_high : load;
+      if (first_index < 0) begin
+        run_wait_low = load - arrive_high;
+        run_wait_high = load - tx_expect[0].arrive_low;
+        if (tx_expect[0].arrive_low == NEVER || run_wait_high >= OLD_WAIT) run_wait_low = 0;
+        if (tx_expect[0].arrive_low == NEVER) run_wait_high = OLD_WAIT;
+        if (run_wait_low > OLD_WAIT) run_wait_high = 0;
+      end
+      first_index = load_index;
       prev_known = (tx_expect[0].arrive_low != NEVER);
       prev_arrive = tx_expect[0].arrive_low;
-      // A block 0 with no latest arrival arrived at the latest in its load
-      prev_spread = (tx_expect[0].arrive_high == NEVER) ? load - tx_expect[0].arrive_low : tx_expect[0].arrive_high - tx_expect[0].arrive_low;
-      prev_wait = load - tx_expect[0].arrive_low;
+      prev_spread = arrive_high - tx_expect[0].arrive_low;
       if (tx_expect[0].optional) begin
         tx_accepted_low += 7;
         if (tx_expect[0].may_not_fit) tx_overflows_high--;
@@ -1311,6 +1417,9 @@ module ctu_lane_tb;
         latency_known = 1'b0;
         if (blocks_since_start > 0) latency_active = 1'b0;
       end
+
+      // The first cell after a drop moves seven blocks earlier
+      if (tx_expect[0].dropped_may) latency_known = 1'b0;
     end
     blocks_since_start++;
     tx_taken++;
@@ -1340,12 +1449,17 @@ module ctu_lane_tb;
   localparam longint CELL_PS  = 7 * TX_PS;
   localparam longint SLACK_PS = 2 * TX_PS + longint'(CORE_PERIOD * 1000.0);
 
+  // A cell's fillers are those taken ahead of its block 0, its inner ones
+  // those taken between its blocks
   typedef struct packed {
-    blocks_t     blocks;
-    logic [5:0]  seq_number;
-    longint      release_ps;
-    longint      leave_ps;
-    int          taken;
+    blocks_t          blocks;
+    logic [5:0]       seq_number;
+    longint           release_ps;
+    longint           leave_ps;
+    int               taken;
+    int               fillers;
+    int               inner;
+    logic [6:0][63:0] block_ps;
   } watch_cell_t;
 
   bit          watch_on = 1'b0;
@@ -1356,6 +1470,7 @@ module ctu_lane_tb;
   int          watch_current = -1;
   longint      watch_valid_ps = 0;
   logic [65:0] watch_first_block = '0;
+  int          watch_fillers = 0;
 
   function automatic void watch_reset();
     watch_cells.delete();
@@ -1363,6 +1478,7 @@ module ctu_lane_tb;
     watch_current = -1;
     watch_valid_ps = 0;
     watch_first_block = '0;
+    watch_fillers = 0;
   endfunction
 
   always @(posedge clk_core) begin
@@ -1381,6 +1497,9 @@ module ctu_lane_tb;
           entry.release_ps = watch_release_ps;
           entry.leave_ps = 0;
           entry.taken = 0;
+          entry.fillers = 0;
+          entry.inner = 0;
+          entry.block_ps = '0;
           watch_cells.push_back(entry);
         end
       end
@@ -1392,12 +1511,16 @@ module ctu_lane_tb;
     int     found;
     int     taken;
     if (!watch_on || pcs_tx_valid !== 1'b1) return;
-    slot_ps = now_ps() + TX_PS / 2;
+    slot_ps = now_ps() + longint'(tx_period * 500.0);
     if (watch_valid_ps == 0) begin
       watch_valid_ps = slot_ps;
       watch_first_block = pcs_tx_block;
     end
-    if (pcs_tx_ready !== 1'b1 || pcs_tx_block == FILLER_BLOCK) return;
+    if (pcs_tx_ready !== 1'b1) return;
+    if (pcs_tx_block == FILLER_BLOCK) begin
+      watch_fillers++;
+      return;
+    end
 
     // Blocks 1 to 6 follow their block 0
     if (watch_current >= 0 && watch_cells[watch_current].taken < 7) begin
@@ -1405,6 +1528,9 @@ module ctu_lane_tb;
       if (pcs_tx_block != watch_cells[watch_current].blocks[taken])
         fail($sformatf("block %h on pcs_tx_block, expected block %0d of the cell with sequence %0d",
                        pcs_tx_block, taken, watch_cells[watch_current].seq_number));
+      watch_cells[watch_current].block_ps[taken] = 64'(slot_ps);
+      watch_cells[watch_current].inner += watch_fillers;
+      watch_fillers = 0;
       watch_cells[watch_current].taken++;
       return;
     end
@@ -1419,6 +1545,9 @@ module ctu_lane_tb;
     watch_current = found;
     watch_cells[found].taken = 1;
     watch_cells[found].leave_ps = slot_ps;
+    watch_cells[found].block_ps[0] = 64'(slot_ps);
+    watch_cells[found].fillers = watch_fillers;
+    watch_fillers = 0;
   endfunction
 
   function automatic longint watch_latency(int index);
@@ -2000,7 +2129,7 @@ module ctu_lane_tb;
 
     // the grid moves one block later after ten cells and four more after
     // twenty: the first of these cells is not late and goes out from the
-    // cushion, the second is late and is held
+    // cushion, the second is late and is held to the run's first wait
     tx_reset(8);
     start = now_ps() + 20000;
     for (int k = 0; k < 30; k++) begin
@@ -2439,10 +2568,11 @@ module ctu_lane_tb;
     wait_ns(30.0);
 
     // Cells released while the output is held arrive late, so block 0 of
-    // the fifth or sixth may be held until it has waited 64 cycles
+    // the fifth or sixth may be held until it has waited as long as the
+    // run's first block 0
     tx_run();
     egress_settle(2000.0);
-    wait_ns(100.0 + real'(HOLD_LIMIT) * TX_PERIOD);
+    wait_ns(100.0 + real'(HOLD_SETTLE) * TX_PERIOD);
     cells_out = (tx_data_blocks - blocks_before) / 7;
     if (fifth >= 0 && sixth >= 0 && cells_out != 4 + fifth + sixth)
       fail($sformatf("%0d cells left after %0d and %0d blocks taken, expected %0d", cells_out, first_takes, second_takes, 4 + fifth + sixth));
@@ -2640,7 +2770,7 @@ module ctu_lane_tb;
     // no longer held
     for (int k = 4; k < cells; k++) release_one();
     releases_wait();
-    wait_ns(60.0 + real'(HOLD_LIMIT) * TX_PERIOD);
+    wait_ns(60.0 + real'(HOLD_SETTLE) * TX_PERIOD);
     blocks_take(number - 22);
     if (tx_taken != number - 1) fail($sformatf("%0d blocks taken before the core reset, expected %0d", tx_taken, number - 1));
 
@@ -3028,11 +3158,474 @@ module ctu_lane_tb;
     drop_counts_expect(what, 1);
   endtask
 
+  // An outage of 73 slots puts the first new cell 518 cycles after the last
+  // old one. That arrival is then no longer known, so the new cell is held
+  // to the run's first wait. An arrival gap taken modulo 512 would be only
+  // 6 cycles, against some 500 slots since the old cell's block 0.
   task automatic test_far_restart();
     tx_untracked = 1'b1;
     watch_on = 1'b1;
     restart_case(47, 10);
     restart_case(6, 17);
+    restart_case(20, 73);
+  endtask
+
+  // ==========================================================================
+  // Test: arrival_pairs
+  // ==========================================================================
+
+  // A cell with a sequence gap follows the cell before it back to back on
+  // egr_data, so that both block 0 can become readable at one tx_clk edge.
+  // Its arrival gap is then 0 or 1 cycle, and it leaves right behind that
+  // cell without a filler. The trials step the release phase by an eighth
+  // of a tx_clk period. A lead of 4 to 7 cells on the grid moves the pair
+  // over the lane's four arrival stamps, and the stamp that the second cell
+  // takes was last written four cells before it.
+  localparam int PAIR_PHASES = 8;
+
+  task automatic pair_case(input int lead, input int phase);
+    longint      grid_ps;
+    watch_cell_t second;
+    string       what;
+    what = $sformatf("cell with a sequence gap right behind cell %0d, release phase %0d/%0d", lead, phase, PAIR_PHASES);
+    tx_restart(8);
+    @(posedge tx_clk);
+    grid_ps = now_ps() + 40000 + TX_PS * phase / PAIR_PHASES;
+    for (int k = 0; k <= lead; k++) grid_cell(grid_ps, k, 6'(k));
+    grid_cell(grid_ps, lead, 6'(lead + 2));
+    grid_settle();
+
+    watch_judge(what, 0);
+    drop_counts_expect(what, 1);
+    if (watch_cells.size() != lead + 2) begin
+      fail($sformatf("%s: %0d cells seen on egr_data, %0d released", what, watch_cells.size(), lead + 2));
+      return;
+    end
+    second = watch_cells[lead + 1];
+    if (second.taken == 7 && (second.fillers != 0 || second.inner != 0))
+      fail($sformatf("%s: %0d fillers ahead of the second cell and %0d inside it, none expected",
+                     what, second.fillers, second.inner));
+  endtask
+
+  task automatic test_arrival_pairs();
+    tx_untracked = 1'b1;
+    watch_on = 1'b1;
+    for (int lead = 4; lead < 8; lead++)
+      for (int phase = 0; phase < PAIR_PHASES; phase++) pair_case(lead, phase);
+  endtask
+
+  // ==========================================================================
+  // Test: stall_age
+  // ==========================================================================
+
+  // The PCS takes no block for 300 cycles from the release of the last cell
+  // before a far-end outage, so that cell's block 0 leaves with a wait above
+  // 256 cycles and its arrival is no longer known. The next cell follows a
+  // sequence gap 29 slots later, during the stall. It has waited longer than
+  // the run's first block 0 by the time it reaches the head, so it leaves
+  // right behind the old cell without a filler. A lead of 2 to 5 cells puts
+  // the old cell in each of the four arrival stamps, and the grid moves by
+  // 0, 5 and 10 cycles so that every bit of the stamp below bit 4 takes both
+  // values at an arrival.
+  localparam int AGE_STALL      = 300;
+  localparam int AGE_SHIFTS [3] = '{0, 5, 10};
+
+  task automatic age_case(input int lead, input int shift);
+    longint      grid_ps;
+    watch_cell_t after;
+    string       what;
+    what = $sformatf("PCS stall of %0d cycles over a far-end outage after %0d cells, grid %0d cycles later",
+                     AGE_STALL, lead, shift);
+    tx_restart(8);
+    @(posedge tx_clk);
+    grid_ps = now_ps() + 40000 + TX_PS * shift;
+    for (int k = 0; k < lead; k++) grid_cell(grid_ps, k, 6'(k));
+    grid_cell(grid_ps, lead + 28, 6'(lead + 3));
+    while (watch_cells.size() < lead) @(negedge clk_core);
+    tx_stall = AGE_STALL;
+    grid_settle();
+    while (tx_stall > 0) @(negedge tx_clk);
+    wait_ns(300.0);
+
+    watch_judge(what, 0);
+    drop_counts_expect(what, 1);
+    if (watch_cells.size() != lead + 1) begin
+      fail($sformatf("%s: %0d cells seen on egr_data, %0d released", what, watch_cells.size(), lead + 1));
+      return;
+    end
+    after = watch_cells[lead];
+    if (after.taken == 7 && (after.fillers != 0 || after.inner != 0))
+      fail($sformatf("%s: %0d fillers ahead of the cell after the outage and %0d inside it, none expected",
+                     what, after.fillers, after.inner));
+  endtask
+
+  task automatic test_stall_age();
+    tx_untracked = 1'b1;
+    watch_on = 1'b1;
+    for (int lead = 2; lead <= 5; lead++)
+      foreach (AGE_SHIFTS[i]) age_case(lead, AGE_SHIFTS[i]);
+  endtask
+
+  // ==========================================================================
+  // Far-end client grid
+  // ==========================================================================
+
+  // tx_clk and the far end's rx_clk at the 16GFC block rate, in ns
+  localparam real CLIENT_PERIOD = 1000.0 / 212.5;
+
+  // Slot k of the far end lies 7 k + far_shift blocks after far_origin_ps,
+  // and its tag is the far end's T at that point
+  longint      far_origin_ps  = 0;
+  logic [39:0] far_origin_tag = '0;
+  longint      far_shift      = 0;
+
+  // A tx_clk edge falls three core cycles after each grid point. Block 0 is
+  // written two core cycles after its release, so the release spread
+  // straddles that edge and cells on time become readable in one of two
+  // tx_clk cycles.
+  task automatic far_grid_start();
+    @(posedge tx_clk);
+    far_origin_ps = now_ps() + longint'((9.0 * tx_period - 3.0 * CORE_PERIOD) * 1000.0);
+    far_origin_tag = tod_now + 40'(longint'(real'(far_origin_ps - now_ps()) * 0.016)) - {8'd0, model_latency};
+    far_shift = 0;
+  endtask
+
+  // Beat 0 goes out at the first clk_core negedge from at_ps and the next
+  // rising edge samples it, so a spread from 0 to 1 puts the release 0 to 2
+  // core cycles after the grid point
+  function automatic void far_cell(longint slot, logic [5:0] seq_number, real spread);
+    release_t entry;
+    real      offset;
+    offset = (7.0 * real'(slot) + real'(far_shift)) * tx_period;
+    entry = '0;
+    entry.index = 32'(release_index);
+    entry.seq_number = seq_number;
+    entry.tag = far_origin_tag + 40'(longint'(offset * 16.0));
+    release_index += 7;
+    release_cell(entry, far_origin_ps + longint'((offset + (spread - 0.5) * CORE_PERIOD) * 1000.0), 0);
+  endfunction
+
+  function automatic real random_spread();
+    return real'($urandom_range(0, 1000)) / 1000.0;
+  endfunction
+
+  // Release to the edge that takes block b, less b blocks
+  function automatic longint block_latency(int index, int b);
+    return longint'(watch_cells[index].block_ps[b]) - watch_cells[index].release_ps - longint'(real'(b) * tx_period * 1000.0);
+  endfunction
+
+  // ==========================================================================
+  // Test: loss_walk, pause_walk and pause_bound
+  // ==========================================================================
+
+  // After a lead of cells on time the far end either loses one cell in every
+  // 6 to 12 (sequence gaps) or pauses four times for whole blocks without a
+  // gap, as a receive reset there does. The lead takes both ends of the
+  // release spread in turn, so that its latencies cover the spread of cells
+  // on time.
+  localparam int     WALK_CELLS       = 540;
+  localparam int     WALK_LEAD        = 18;
+  localparam longint WALK_SLACK_PS    = 1000;
+  localparam int     PAUSE_AT [4]     = '{150, 250, 350, 450};
+  localparam int     PAUSE_BLOCKS [4] = '{8, 16, 23, 30};
+
+  // Released cells of the walk: grid slot, blocks lost ahead of the cell and
+  // the pause that it ends (-1 for none); the lead's latency range
+  int     walk_slot [$];
+  int     walk_lost [$];
+  int     walk_pause [$];
+  int     walk_gaps = 0;
+  longint walk_low  = 0;
+  longint walk_high = 0;
+
+  // The cell ahead of a pause takes the early end of the spread and the one
+  // after it the late end. Its arrival then rounds a cycle later than that
+  // of the lead's first cell, so a hold that carried the last deviation over
+  // would add one block at each pause.
+  task automatic walk_run(input string what, input bit losses, output bit ready);
+    bit     lost [WALK_CELLS];
+    int     pause [WALK_CELLS];
+    int     next_loss;
+    int     missing;
+    real    spread;
+    longint latency;
+    ready = 1'b0;
+    tx_untracked = 1'b1;
+    watch_on = 1'b1;
+    walk_slot.delete();
+    walk_lost.delete();
+    walk_pause.delete();
+
+    // Loss or pause plan
+    foreach (lost[c]) begin
+      lost[c] = 1'b0;
+      pause[c] = -1;
+    end
+    walk_gaps = 0;
+    if (losses) begin
+      next_loss = WALK_LEAD;
+      while (next_loss < WALK_CELLS - 1) begin
+        lost[next_loss] = 1'b1;
+        walk_gaps++;
+        next_loss += $urandom_range(6, 12);
+      end
+    end else begin
+      foreach (PAUSE_AT[p]) pause[PAUSE_AT[p]] = p;
+    end
+
+    // Releases
+    tx_restart(16);
+    far_grid_start();
+    missing = 0;
+    for (int c = 0; c < WALK_CELLS; c++) begin
+      if (pause[c] >= 0) far_shift += PAUSE_BLOCKS[pause[c]];
+      if (lost[c]) begin
+        missing++;
+        continue;
+      end
+      spread = (c < WALK_LEAD) ? real'(c % 2) : random_spread();
+      if (c + 1 < WALK_CELLS && pause[c + 1] >= 0) spread = 0.0;
+      if (pause[c] >= 0) spread = 1.0;
+      far_cell(c, 6'(c), spread);
+      walk_slot.push_back(c);
+      walk_lost.push_back(7 * missing + ((pause[c] >= 0) ? PAUSE_BLOCKS[pause[c]] : 0));
+      walk_pause.push_back(pause[c]);
+      missing = 0;
+    end
+    grid_settle();
+    if (watch_cells.size() != walk_slot.size()) begin
+      fail($sformatf("%s: %0d cells released, %0d seen on egr_data", what, walk_slot.size(), watch_cells.size()));
+      return;
+    end
+
+    // Spread of the lead
+    walk_low = NEVER;
+    walk_high = -NEVER;
+    for (int i = 0; i < WALK_LEAD; i++) begin
+      if (watch_cells[i].taken < 7) continue;
+      for (int b = 0; b < 7; b++) begin
+        latency = block_latency(i, b);
+        if (latency < walk_low) walk_low = latency;
+        if (latency > walk_high) walk_high = latency;
+      end
+    end
+    if (walk_low == NEVER) begin
+      fail($sformatf("%s: no cell of the lead left", what));
+      return;
+    end
+    ready = 1'b1;
+  endtask
+
+  // Every released cell left whole. Every block after the lead left within
+  // margin of the lead's latencies, plus the slack, and the fillers ahead of
+  // each cell are the blocks lost there, within fill for the first cell after
+  // a pause and exactly for the others.
+  function automatic void walk_judge(string what, longint margin, int fill);
+    int     dropped;
+    int     off;
+    int     first_off;
+    int     wrong;
+    int     first_wrong;
+    int     excess;
+    longint latency;
+    longint cell_low;
+    longint cell_high;
+    longint later_low;
+    longint later_high;
+    string  samples;
+    dropped = 0;
+    off = 0;
+    first_off = -1;
+    wrong = 0;
+    first_wrong = -1;
+    later_low = NEVER;
+    later_high = -NEVER;
+    samples = "";
+    foreach (watch_cells[i]) begin
+      if (watch_cells[i].taken < 7) begin
+        dropped++;
+        continue;
+      end
+      excess = watch_cells[i].fillers - walk_lost[i];
+      if (excess < 0) excess = -excess;
+      if (excess > ((walk_pause[i] >= 0) ? fill : 0) || watch_cells[i].inner != 0) begin
+        wrong++;
+        if (first_wrong < 0) first_wrong = i;
+      end
+      if (i % 40 == 0) samples = $sformatf("%s %0.1f", samples, real'(block_latency(i, 0)) / 1000.0);
+      if (i < WALK_LEAD) continue;
+      cell_low = NEVER;
+      cell_high = -NEVER;
+      for (int b = 0; b < 7; b++) begin
+        latency = block_latency(i, b);
+        if (latency < cell_low) cell_low = latency;
+        if (latency > cell_high) cell_high = latency;
+      end
+      if (cell_low < later_low) later_low = cell_low;
+      if (cell_high > later_high) later_high = cell_high;
+      if (cell_low < walk_low - margin - WALK_SLACK_PS || cell_high > walk_high + margin + WALK_SLACK_PS) begin
+        off++;
+        if (first_off < 0) first_off = i;
+      end
+    end
+    note($sformatf("%s: the lead leaves %0.3f to %0.3f ns after release, later cells %0.3f to %0.3f ns; every 40th cell:%s ns",
+                   what, real'(walk_low) / 1000.0, real'(walk_high) / 1000.0, real'(later_low) / 1000.0, real'(later_high) / 1000.0, samples));
+
+    if (dropped > 0) fail($sformatf("%s: %0d of %0d released cells did not leave whole", what, dropped, watch_cells.size()));
+    if (off > 0)
+      fail($sformatf("%s: %0d of %0d cells after the lead left %0.3f to %0.3f ns after release, against %0.3f to %0.3f ns with %0.3f ns either side; the first, slot %0d, block 0 at %0.3f ns",
+                     what, off, watch_cells.size() - WALK_LEAD, real'(later_low) / 1000.0, real'(later_high) / 1000.0,
+                     real'(walk_low) / 1000.0, real'(walk_high) / 1000.0, real'(margin + WALK_SLACK_PS) / 1000.0,
+                     walk_slot[first_off], real'(block_latency(first_off, 0)) / 1000.0));
+    if (wrong > 0)
+      fail($sformatf("%s: %0d cells with other fillers than the client time lost; the first, slot %0d, after %0d fillers and %0d inside, %0d blocks lost",
+                     what, wrong, walk_slot[first_wrong], watch_cells[first_wrong].fillers, watch_cells[first_wrong].inner, walk_lost[first_wrong]));
+  endfunction
+
+  // Between pauses the latency keeps the spread of the lead, so the output
+  // does not walk, and the deviation after each pause is its own
+  function automatic void walk_stretches(string what);
+    longint low [5];
+    longint high [5];
+    longint latency;
+    int     stretch;
+    string  deviations;
+    foreach (low[s]) begin
+      low[s] = NEVER;
+      high[s] = -NEVER;
+    end
+    stretch = 0;
+    foreach (watch_cells[i]) begin
+      if (walk_pause[i] >= 0) stretch = walk_pause[i] + 1;
+      if (watch_cells[i].taken < 7) continue;
+      for (int b = 0; b < 7; b++) begin
+        latency = block_latency(i, b);
+        if (latency < low[stretch]) low[stretch] = latency;
+        if (latency > high[stretch]) high[stretch] = latency;
+      end
+    end
+    deviations = "";
+    foreach (low[s]) begin
+      if (low[s] == NEVER) begin
+        fail($sformatf("%s: no cell left between pause %0d and the next", what, s));
+        continue;
+      end
+      deviations = $sformatf("%s %0.3f", deviations, real'(low[s] - walk_low) / 1000.0);
+      if (high[s] - low[s] > walk_high - walk_low + WALK_SLACK_PS)
+        fail($sformatf("%s: after pause %0d the latency spreads over %0.3f ns, the lead's over %0.3f ns",
+                       what, s, real'(high[s] - low[s]) / 1000.0, real'(walk_high - walk_low) / 1000.0));
+    end
+    note($sformatf("%s: lowest latency of the lead and after each pause, less the lead's:%s ns", what, deviations));
+  endfunction
+
+  // Losses: exact, as for cells on time
+  task automatic test_loss_walk();
+    string what;
+    bit    ready;
+    what = "cells lost at the far end";
+    walk_run(what, 1'b1, ready);
+    if (!ready) return;
+    walk_judge(what, 0, 0);
+    drop_counts_expect(what, walk_gaps);
+  endtask
+
+  // Pauses against the requirement: exact, as for losses
+  task automatic test_pause_walk();
+    string what;
+    bit    ready;
+    what = "far-end receive pauses";
+    walk_run(what, 1'b0, ready);
+    if (!ready) return;
+    walk_judge(what, 0, 0);
+    drop_counts_expect(what, 0);
+  endtask
+
+  // Pauses against the lane's hold: within a block of the lead's latencies
+  // after every pause, one filler more or less at each
+  task automatic test_pause_bound();
+    string what;
+    bit    ready;
+    what = "far-end receive pauses within a block";
+    walk_run(what, 1'b0, ready);
+    if (!ready) return;
+    walk_judge(what, longint'(tx_period * 1000.0), 1);
+    walk_stretches(what);
+    drop_counts_expect(what, 0);
+  endtask
+
+  // ==========================================================================
+  // Test: stall_overflow
+  // ==========================================================================
+
+  // The PCS takes no block for stall cycles after ten cells, then one every
+  // cycle while cells go on arriving on time. The full FIFO may drop the
+  // next cell but no later one, and a dropped cell leaves no fillers. At
+  // start level 22 the cell after the drop waits less than the run's first
+  // block 0, so only the drop keeps it from a hold.
+  task automatic stall_case(input int level, input int stall);
+    localparam int CELLS = 200;
+    logic [31:0] value;
+    int          dropped;
+    int          first_dropped;
+    int          cut;
+    int          fillers;
+    int          first_filler;
+    int          overflows;
+    int          last;
+    string       what;
+    what = $sformatf("PCS stall of %0d cycles at start level %0d", stall, level);
+    tx_restart(level);
+    far_grid_start();
+    for (int c = 0; c < CELLS; c++) far_cell(c, 6'(c), random_spread());
+    while (watch_cells.size() < 10 || watch_cells[9].taken == 0) @(negedge tx_clk);
+    tx_stall = stall;
+    grid_settle();
+
+    dropped = 0;
+    first_dropped = -1;
+    cut = 0;
+    fillers = 0;
+    first_filler = -1;
+    last = 0;
+    foreach (watch_cells[i]) begin
+      if (watch_cells[i].taken == 0) begin
+        dropped++;
+        if (first_dropped < 0) first_dropped = i;
+        continue;
+      end
+      last = i;
+      if (watch_cells[i].taken < 7) cut++;
+      if (watch_cells[i].fillers + watch_cells[i].inner > 0) begin
+        fillers += watch_cells[i].fillers + watch_cells[i].inner;
+        if (first_filler < 0) first_filler = i;
+      end
+    end
+    reg_read(TX_OVERFLOWS, value);
+    overflows = int'(value) - watch_overflows;
+    watch_overflows = int'(value);
+    reg_read(GAP_CELLS, value);
+    if (int'(value) != watch_gaps) fail($sformatf("%s: GAP_CELLS rose by %0d", what, int'(value) - watch_gaps));
+    watch_gaps = int'(value);
+    reg_write(STATUS, 32'h0000_001F);
+    note($sformatf("%s: dropped %0d, TX_OVERFLOWS up by %0d, latency %0.3f ns at the start and %0.3f ns at the end",
+                   what, dropped, overflows, real'(watch_latency(0)) / 1000.0, real'(watch_latency(last)) / 1000.0));
+
+    if (watch_cells.size() != CELLS) fail($sformatf("%s: %0d cells released, %0d seen on egr_data", what, CELLS, watch_cells.size()));
+    if (dropped > 1 || overflows > 1 || overflows != dropped)
+      fail($sformatf("%s: %0d of %0d cells dropped, the first with sequence %0d, and TX_OVERFLOWS up by %0d",
+                     what, dropped, watch_cells.size(), (dropped > 0) ? watch_cells[first_dropped].seq_number : 6'd0, overflows));
+    if (cut > 0) fail($sformatf("%s: %0d cells left cut short", what, cut));
+    if (fillers > 0)
+      fail($sformatf("%s: %0d fillers among the cells, the first ahead of the cell with sequence %0d",
+                     what, fillers, watch_cells[first_filler].seq_number));
+  endtask
+
+  task automatic test_stall_overflow();
+    localparam int LEVELS [6] = '{16, 16, 16, 16, 22, 22};
+    localparam int STALLS [6] = '{8, 9, 11, 14, 3, 6};
+    tx_untracked = 1'b1;
+    watch_on = 1'b1;
+    foreach (STALLS[i]) stall_case(LEVELS[i], STALLS[i]);
   endtask
 
   // ==========================================================================
@@ -3142,49 +3735,88 @@ module ctu_lane_tb;
   // Main
   // ==========================================================================
 
+  // tx_clk runs at the far end's rate in the tests that build a far-end grid
+  function automatic bit far_grid_test(string name);
+    return name == "loss_walk" || name == "pause_walk" || name == "pause_bound" || name == "stall_overflow";
+  endfunction
+
   initial begin
-    if (!$value$plusargs("test=%s", test_name)) test_name = "basic";
-    case (test_name)
-      "basic":          watchdog_ns = 20000.0;
-      "registers":      watchdog_ns = 700000.0;
-      "ingress":        watchdog_ns = 60000.0;
-      "egress":         watchdog_ns = 60000.0;
-      "servo":          watchdog_ns = 400000.0;
-      "fifo":           watchdog_ns = 40000.0;
-      "status":         watchdog_ns = 20000.0;
-      "resets":         watchdog_ns = 150000.0;
-      "start_loss":     watchdog_ns = 30000.0;
-      "arrival_pause":  watchdog_ns = 20000.0;
-      "far_restart":    watchdog_ns = 20000.0;
-      "start_crossing": watchdog_ns = 30000.0;
-      default: begin
-        $display("BENCH FAIL unknown test %s", test_name);
+    string run_name;
+    string tests [$];
+    int    from;
+    if (!$value$plusargs("test=%s", run_name)) run_name = "basic";
+
+    // A run may name several tests, separated by commas, each after the last
+    // one's core reset
+    from = 0;
+    for (int i = 0; i <= run_name.len(); i++) begin
+      if (i < run_name.len() && run_name.getc(i) != ",") continue;
+      tests.push_back(run_name.substr(from, i - 1));
+      from = i + 1;
+    end
+    test_name = tests[0];
+    watchdog_ns = 0.0;
+    foreach (tests[i]) begin
+      case (tests[i])
+        "basic", "status", "arrival_pause", "far_restart": watchdog_ns += 20000.0;
+        "arrival_pairs", "stall_age":                     watchdog_ns += 40000.0;
+        "registers":                                      watchdog_ns += 700000.0;
+        "ingress", "egress":                              watchdog_ns += 60000.0;
+        "servo":                                          watchdog_ns += 400000.0;
+        "fifo":                                           watchdog_ns += 40000.0;
+        "stall_overflow":                                 watchdog_ns += 60000.0;
+        "resets":                                         watchdog_ns += 150000.0;
+        "start_loss", "start_crossing":                   watchdog_ns += 30000.0;
+        "loss_walk", "pause_walk", "pause_bound":         watchdog_ns += 30000.0;
+        default: begin
+          $display("BENCH FAIL unknown test %s", tests[i]);
+          $finish;
+        end
+      endcase
+      if (far_grid_test(tests[i]) != far_grid_test(tests[0])) begin
+        $display("BENCH FAIL %s: %s and %s need other tx_clk periods", run_name, tests[0], tests[i]);
         $finish;
       end
-    endcase
+    end
+    if (far_grid_test(tests[0])) tx_period = CLIENT_PERIOD;
+
     probe_idle();
     load_cell_cases();
     power_up();
-    case (test_name)
-      "basic":          test_basic();
-      "registers":      test_registers();
-      "ingress":        test_ingress();
-      "egress":         test_egress();
-      "servo":          test_servo();
-      "resets":         test_resets();
-      "fifo":           test_fifo();
-      "status":         test_status();
-      "start_loss":     test_start_loss();
-      "arrival_pause":  test_arrival_pause();
-      "far_restart":    test_far_restart();
-      "start_crossing": test_start_crossing();
-      default: ;
-    endcase
+    foreach (tests[i]) begin
+      if (i > 0) begin
+        core_reset(100);
+        watch_overflows = 0;
+        watch_gaps = 0;
+      end
+      test_name = tests[i];
+      case (tests[i])
+        "basic":          test_basic();
+        "registers":      test_registers();
+        "ingress":        test_ingress();
+        "egress":         test_egress();
+        "servo":          test_servo();
+        "resets":         test_resets();
+        "fifo":           test_fifo();
+        "status":         test_status();
+        "start_loss":     test_start_loss();
+        "arrival_pause":  test_arrival_pause();
+        "far_restart":    test_far_restart();
+        "arrival_pairs":  test_arrival_pairs();
+        "stall_age":      test_stall_age();
+        "start_crossing": test_start_crossing();
+        "loss_walk":      test_loss_walk();
+        "pause_walk":     test_pause_walk();
+        "pause_bound":    test_pause_bound();
+        "stall_overflow": test_stall_overflow();
+        default: ;
+      endcase
+    end
     cycles(50);
     note($sformatf("%0d data cells, %0d probe requests, %0d probe responses, %0d blocks out, %0d fillers",
                    cells_matched, requests_seen, responses_seen, tx_data_blocks, tx_fillers));
     if (error_count == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL %s: %0d errors", test_name, error_count);
+    else $display("BENCH FAIL %s: %0d errors", run_name, error_count);
     $finish;
   end
 

@@ -15,6 +15,8 @@ module lane_release_probe #(
   input logic        core_clk,
   input logic        release_cell,
   input logic        fifo_clk,
+  input logic        cell_reserve,
+  input logic [1:0]  cell_info,
   input logic        write_low,
   input logic        write_high,
   input logic [72:0] entry_low,
@@ -58,6 +60,9 @@ module lane_release_probe #(
   int      cells_checked = 0;
   int      cells_dropped = 0;
   int      writes_total = 0;
+  bit      reserved = 1'b0;
+  bit      reserved_gap = 1'b0;
+  bit      reserved_drop = 1'b0;
 
   // The time passes through a real variable first: cast directly, the
   // simulator takes the integer $time
@@ -94,12 +99,13 @@ module lane_release_probe #(
       cell_release = -1.0;
     end else if (count > 0) begin
       if (first) written.push_back({write_low === 1'b1 ? entry_low[65:0] : entry_high[65:0], tx_edges + 1});
+      if (first && !reserved) report("block 0 written without a cell reserved in the cycle before");
       if (first && writes_total == blocks_popped && pcs_tx_valid === 1'b1 && !crossing_on) begin
         crossing_on = 1'b1;
         crossing_clear = 1'b1;
         crossing_edges = 0;
         crossing_write = now_ns();
-        hold_bounds(tx_edges + 1);
+        hold_bounds(tx_edges + 1, reserved_gap, reserved_drop);
       end
       writes_total += count;
       if (first) begin
@@ -137,6 +143,13 @@ module lane_release_probe #(
       report($sformatf("cell cut after %0d blocks", blocks_written));
       cell_release = -1.0;
     end
+
+    // Flags of a cell accepted now, read with its block 0 in the next cycle
+    reserved = core_rst_n && cell_reserve === 1'b1;
+    if (reserved) begin
+      reserved_gap = (cell_info[0] === 1'b1);
+      reserved_drop = (cell_info[1] === 1'b1);
+    end
   end
 
   // ==========================================================================
@@ -147,35 +160,108 @@ module lane_release_probe #(
   // output register no earlier than the third tx_clk edge after its write,
   // behind two synchronizer stages, and no later than three tx_clk periods
   // and the core period that the write pointer may take to the first stage.
-  // A late block 0 is taken later by its hold, until its wait is that of the
-  // block 0 taken before it, within a cycle. Waits count from the third edge
-  // after the write, as a zero-delay simulation gives it.
+  // A held block 0 is taken later. After a sequence gap it leaves on a
+  // multiple of seven slots near its arrival gap, and a late one waits as
+  // long as the run's first block 0. The first cell after a drop at the full
+  // FIFO is never held. Waits count from the third edge after the write, as
+  // a zero-delay simulation gives it.
   localparam int LATE_GAP   = 10;
-  localparam int HOLD_LIMIT = 64;
+  localparam int OLD_WAIT   = 256;
+  localparam int GAP_WINDOW = 3;
 
-  real tx_period = 0.0;
-  real tx_last_edge = -1.0;
-  real crossing_low = 0.0;
-  real crossing_high = 0.0;
-  int  crossings = 0;
-  int  held_crossings = 0;
-  bit  prev_known = 1'b0;
-  int  prev_edge = 0;
-  int  prev_wait = 0;
-  int  hold_low = 0;
-  int  hold_high = 0;
+  real   tx_period = 0.0;
+  real   tx_last_edge = -1.0;
+  real   crossing_low = 0.0;
+  real   crossing_high = 0.0;
+  int    crossings = 0;
+  int    held_crossings = 0;
+  int    hold_low = 0;
+  int    hold_high = 0;
+  string hold_cause = "";
 
-  // Waits that a block 0 whose first tx_clk edge after the write is
-  // first_edge may be held for, with a cycle of doubt in each arrival
-  function automatic void hold_bounds(int first_edge);
-    int target;
-    hold_low = 0;
-    hold_high = 0;
-    if (!prev_known || first_edge - prev_edge + 1 < LATE_GAP) return;
-    target = (prev_wait < HOLD_LIMIT) ? prev_wait : HOLD_LIMIT;
-    if (target <= 0) return;
-    hold_high = target + 1;
-    if (first_edge - prev_edge - 1 >= LATE_GAP) hold_low = (prev_wait - 1 < HOLD_LIMIT - 1) ? prev_wait - 1 : HOLD_LIMIT - 1;
+  // Block 0 taken last in this run: first tx_clk edge after its write and
+  // the edge that took it. Loads since then, and the wait of the run's first
+  // block 0.
+  bit    prev_known = 1'b0;
+  int    prev_edge = 0;
+  int    prev_taken = 0;
+  int    loads = 0;
+  bit    run_known = 1'b0;
+  int    run_wait_low = 0;
+  int    run_wait_high = 0;
+
+  // A block 0 arrives at the second or third tx_clk edge after its write,
+  // the third when the write meets an edge, and by the edge that takes it
+  function automatic int prev_arrival_high();
+    return (prev_edge + 3 < prev_taken) ? prev_edge + 3 : prev_taken;
+  endfunction
+
+  function automatic bit gap_slot(int since, int arrival_gap);
+    return (since % 7 == 0 && since >= arrival_gap - GAP_WINDOW) || since > arrival_gap + GAP_WINDOW;
+  endfunction
+
+  // First tx_clk edge at which a block 0 arriving at edge arrival may leave
+  // (leave_low), and the edge at which it must (leave_high). Every edge
+  // after the write is a slot, because a crossing is judged only while
+  // pcs_tx_ready stays 1. The previous arrival and the run's first wait
+  // carry their doubt, and a stamp may count as old from an age of 256 or
+  // 257.
+  function automatic void hold_window(int arrival, int write_edges, bit gap, bit dropped,
+                                      output int leave_low, output int leave_high);
+    int prev_low;
+    int prev_high;
+    int wait_edges;
+    int since;
+    bit known_may;
+    bit known_must;
+    bit late_may;
+    bit late_must;
+    bit pause_may;
+    bit pause_must;
+    bit may;
+    bit must;
+    prev_low = prev_edge + 2;
+    prev_high = prev_arrival_high();
+    late_may = arrival - prev_low >= LATE_GAP;
+    late_must = arrival - prev_high >= LATE_GAP;
+    leave_low = -1;
+    leave_high = -1;
+    for (int edge_index = arrival; edge_index <= arrival + OLD_WAIT + 1; edge_index++) begin
+      wait_edges = edge_index - arrival;
+      since = loads + edge_index - write_edges;
+      known_may = wait_edges <= OLD_WAIT && edge_index - prev_high <= OLD_WAIT;
+      known_must = wait_edges < OLD_WAIT && edge_index - prev_low < OLD_WAIT;
+      pause_may = late_may && wait_edges < run_wait_high && wait_edges <= OLD_WAIT;
+      pause_must = late_must && wait_edges < run_wait_low && wait_edges < OLD_WAIT;
+      may = prev_known && run_known && !dropped &&
+            ((gap && known_may && !gap_slot(since, arrival - prev_low)) || (!(gap && known_must) && pause_may));
+      must = prev_known && run_known && !dropped &&
+             (!(gap && known_may) || !gap_slot(since, arrival - prev_high)) && ((gap && known_must) || pause_must);
+      if (!must && leave_low < 0) leave_low = edge_index;
+      if (!may) begin
+        leave_high = edge_index;
+        break;
+      end
+    end
+  endfunction
+
+  // Bounds for a block 0 whose first tx_clk edge after the write is
+  // first_edge, over both of its arrivals. The upper bound is a time, so a
+  // take one edge late still passes when the write falls within a core
+  // period before that edge.
+  function automatic void hold_bounds(int first_edge, bit gap, bit dropped);
+    int leave_low [2];
+    int leave_high [2];
+    for (int delay = 0; delay < 2; delay++)
+      hold_window(first_edge + 2 + delay, first_edge - 1, gap, dropped, leave_low[delay], leave_high[delay]);
+    hold_low = ((leave_low[0] < leave_low[1]) ? leave_low[0] : leave_low[1]) - first_edge - 2;
+    hold_high = leave_high[0] - first_edge - 2;
+    if (leave_high[1] - first_edge - 3 > hold_high) hold_high = leave_high[1] - first_edge - 3;
+    if (!prev_known || !run_known)
+      hold_cause = "first block 0 of the run";
+    else
+      hold_cause = $sformatf("gap %0d, drop %0d, %0d edges after the block 0 before, first wait %0d to %0d",
+                             gap, dropped, first_edge - prev_edge, run_wait_low, run_wait_high);
   endfunction
 
   // Blocks are unique in a run, so a block 0 taken is found among those
@@ -191,7 +277,17 @@ module lane_release_probe #(
     end
     prev_known = 1'b1;
     prev_edge = written[found].first_edge;
-    prev_wait = tx_edges - prev_edge - 2;
+    prev_taken = tx_edges;
+    loads = 0;
+
+    // The run's first wait, taken as 0 from a stamp that may be old
+    if (!run_known) begin
+      run_known = 1'b1;
+      run_wait_low = prev_taken - prev_arrival_high();
+      run_wait_high = prev_taken - prev_edge - 2;
+      if (run_wait_high >= OLD_WAIT) run_wait_low = 0;
+      if (run_wait_low > OLD_WAIT) run_wait_high = 0;
+    end
     for (int i = 0; i <= found; i++) void'(written.pop_front());
   endfunction
 
@@ -207,7 +303,9 @@ module lane_release_probe #(
       blocks_popped = writes_total;
       crossing_on = 1'b0;
       prev_known = 1'b0;
+      run_known = 1'b0;
     end
+    if (pcs_tx_valid === 1'b1 && pcs_tx_ready === 1'b1) loads++;
     if (crossing_on) crossing_edges++;
     if (crossing_on && pcs_tx_ready !== 1'b1) crossing_clear = 1'b0;
     if (pop === 1'b1) begin
@@ -219,11 +317,11 @@ module lane_release_probe #(
         if (crossing_clear) begin
           bound = real'(3 + hold_high) * tx_period + CORE_PERIOD;
           if (crossing_edges < 3 + hold_low)
-            report($sformatf("block 0 taken at tx_clk edge %0d after its write into the transmit FIFO, expected %0d or later",
-                             crossing_edges, 3 + hold_low));
+            report($sformatf("block 0 taken at tx_clk edge %0d after its write into the transmit FIFO, expected %0d or later (%s)",
+                             crossing_edges, 3 + hold_low, hold_cause));
           if (crossing > bound)
-            report($sformatf("block 0 crossed the transmit FIFO in %0.3f ns, bound %0.3f ns with a hold of up to %0d cycles",
-                             crossing, bound, hold_high));
+            report($sformatf("block 0 crossed the transmit FIFO in %0.3f ns, bound %0.3f ns with a hold of up to %0d cycles (%s)",
+                             crossing, bound, hold_high, hold_cause));
           if (hold_high > 0) begin
             held_crossings++;
           end else begin
@@ -258,6 +356,8 @@ module ctu_top_release_probe;
     .core_clk     (ctu_top_tb.dut.u_playout.u_scheduler.clk),
     .release_cell (ctu_top_tb.dut.u_playout.u_scheduler.gen_lane[0].release_cell),
     .fifo_clk     (ctu_top_tb.dut.u_lane0.u_tx_fifo.clk),
+    .cell_reserve (ctu_top_tb.dut.u_lane0.u_tx_fifo.cell_reserve),
+    .cell_info    (ctu_top_tb.dut.u_lane0.u_tx_fifo.cell_info),
     .write_low    (ctu_top_tb.dut.u_lane0.u_tx_fifo.write_low),
     .write_high   (ctu_top_tb.dut.u_lane0.u_tx_fifo.write_high),
     .entry_low    (ctu_top_tb.dut.u_lane0.u_tx_fifo.entry_low),
@@ -275,6 +375,8 @@ module ctu_top_release_probe;
     .core_clk     (ctu_top_tb.dut.u_playout.u_scheduler.clk),
     .release_cell (ctu_top_tb.dut.u_playout.u_scheduler.gen_lane[1].release_cell),
     .fifo_clk     (ctu_top_tb.dut.u_lane1.u_tx_fifo.clk),
+    .cell_reserve (ctu_top_tb.dut.u_lane1.u_tx_fifo.cell_reserve),
+    .cell_info    (ctu_top_tb.dut.u_lane1.u_tx_fifo.cell_info),
     .write_low    (ctu_top_tb.dut.u_lane1.u_tx_fifo.write_low),
     .write_high   (ctu_top_tb.dut.u_lane1.u_tx_fifo.write_high),
     .entry_low    (ctu_top_tb.dut.u_lane1.u_tx_fifo.entry_low),
@@ -292,6 +394,8 @@ module ctu_top_release_probe;
     .core_clk     (ctu_top_tb.dut.u_playout.u_scheduler.clk),
     .release_cell (ctu_top_tb.dut.u_playout.u_scheduler.gen_lane[2].release_cell),
     .fifo_clk     (ctu_top_tb.dut.u_lane2.u_tx_fifo.clk),
+    .cell_reserve (ctu_top_tb.dut.u_lane2.u_tx_fifo.cell_reserve),
+    .cell_info    (ctu_top_tb.dut.u_lane2.u_tx_fifo.cell_info),
     .write_low    (ctu_top_tb.dut.u_lane2.u_tx_fifo.write_low),
     .write_high   (ctu_top_tb.dut.u_lane2.u_tx_fifo.write_high),
     .entry_low    (ctu_top_tb.dut.u_lane2.u_tx_fifo.entry_low),
@@ -309,6 +413,8 @@ module ctu_top_release_probe;
     .core_clk     (ctu_top_tb.dut.u_playout.u_scheduler.clk),
     .release_cell (ctu_top_tb.dut.u_playout.u_scheduler.gen_lane[3].release_cell),
     .fifo_clk     (ctu_top_tb.dut.u_lane3.u_tx_fifo.clk),
+    .cell_reserve (ctu_top_tb.dut.u_lane3.u_tx_fifo.cell_reserve),
+    .cell_info    (ctu_top_tb.dut.u_lane3.u_tx_fifo.cell_info),
     .write_low    (ctu_top_tb.dut.u_lane3.u_tx_fifo.write_low),
     .write_high   (ctu_top_tb.dut.u_lane3.u_tx_fifo.write_high),
     .entry_low    (ctu_top_tb.dut.u_lane3.u_tx_fifo.entry_low),
@@ -326,6 +432,8 @@ module ctu_top_release_probe;
     .core_clk     (ctu_top_tb.dut.u_playout.u_scheduler.clk),
     .release_cell (ctu_top_tb.dut.u_playout.u_scheduler.gen_lane[4].release_cell),
     .fifo_clk     (ctu_top_tb.dut.u_lane4.u_tx_fifo.clk),
+    .cell_reserve (ctu_top_tb.dut.u_lane4.u_tx_fifo.cell_reserve),
+    .cell_info    (ctu_top_tb.dut.u_lane4.u_tx_fifo.cell_info),
     .write_low    (ctu_top_tb.dut.u_lane4.u_tx_fifo.write_low),
     .write_high   (ctu_top_tb.dut.u_lane4.u_tx_fifo.write_high),
     .entry_low    (ctu_top_tb.dut.u_lane4.u_tx_fifo.entry_low),
@@ -343,6 +451,8 @@ module ctu_top_release_probe;
     .core_clk     (ctu_top_tb.dut.u_playout.u_scheduler.clk),
     .release_cell (ctu_top_tb.dut.u_playout.u_scheduler.gen_lane[5].release_cell),
     .fifo_clk     (ctu_top_tb.dut.u_lane5.u_tx_fifo.clk),
+    .cell_reserve (ctu_top_tb.dut.u_lane5.u_tx_fifo.cell_reserve),
+    .cell_info    (ctu_top_tb.dut.u_lane5.u_tx_fifo.cell_info),
     .write_low    (ctu_top_tb.dut.u_lane5.u_tx_fifo.write_low),
     .write_high   (ctu_top_tb.dut.u_lane5.u_tx_fifo.write_high),
     .entry_low    (ctu_top_tb.dut.u_lane5.u_tx_fifo.entry_low),
@@ -360,6 +470,8 @@ module ctu_top_release_probe;
     .core_clk     (ctu_top_tb.dut.u_playout.u_scheduler.clk),
     .release_cell (ctu_top_tb.dut.u_playout.u_scheduler.gen_lane[6].release_cell),
     .fifo_clk     (ctu_top_tb.dut.u_lane6.u_tx_fifo.clk),
+    .cell_reserve (ctu_top_tb.dut.u_lane6.u_tx_fifo.cell_reserve),
+    .cell_info    (ctu_top_tb.dut.u_lane6.u_tx_fifo.cell_info),
     .write_low    (ctu_top_tb.dut.u_lane6.u_tx_fifo.write_low),
     .write_high   (ctu_top_tb.dut.u_lane6.u_tx_fifo.write_high),
     .entry_low    (ctu_top_tb.dut.u_lane6.u_tx_fifo.entry_low),
@@ -377,6 +489,8 @@ module ctu_top_release_probe;
     .core_clk     (ctu_top_tb.dut.u_playout.u_scheduler.clk),
     .release_cell (ctu_top_tb.dut.u_playout.u_scheduler.gen_lane[7].release_cell),
     .fifo_clk     (ctu_top_tb.dut.u_lane7.u_tx_fifo.clk),
+    .cell_reserve (ctu_top_tb.dut.u_lane7.u_tx_fifo.cell_reserve),
+    .cell_info    (ctu_top_tb.dut.u_lane7.u_tx_fifo.cell_info),
     .write_low    (ctu_top_tb.dut.u_lane7.u_tx_fifo.write_low),
     .write_high   (ctu_top_tb.dut.u_lane7.u_tx_fifo.write_high),
     .entry_low    (ctu_top_tb.dut.u_lane7.u_tx_fifo.entry_low),

@@ -331,6 +331,7 @@ module ctu_top_tb;
     logic [3:0]  target;
     logic [5:0]  address;
     logic        checked;
+    logic        discard;
     logic [31:0] sent_before;
     logic [31:0] returned_before;
   } read_t;
@@ -1068,6 +1069,7 @@ module ctu_top_tb;
   read_t  reads_waiting [$];
   int     config_queued = 0;
   int     config_done = 0;
+  int     reads_discarded = 0;
   logic [31:0] config_result = '0;
 
   function automatic void config_response_out(beats_t beats);
@@ -1077,6 +1079,19 @@ module ctu_top_tb;
     longint      high;
     bit          status;
     bit          error;
+    if (reads_waiting.size() == 0) begin
+      fail("configuration response without a read");
+      return;
+    end
+
+    // Reads ahead of this one that the block discards have been discarded
+    // by now, and none of them is answered
+    while (reads_waiting.size() > 0 && reads_waiting[0].discard) begin
+      if ({reads_waiting[0].target, reads_waiting[0].address} == {beats[0][51:48], beats[0][45:40]})
+        fail($sformatf("a read of target %0d register %0d that the block must discard was answered",
+                       reads_waiting[0].target, reads_waiting[0].address));
+      read_discarded();
+    end
     if (reads_waiting.size() == 0) begin
       fail("configuration response without a read");
       return;
@@ -1100,6 +1115,20 @@ module ctu_top_tb;
     end
     model_read_done(target, read.address);
     config_done++;
+  endfunction
+
+  // A discarded read counts in RX_DROPS and flags STATUS.rx_overflow, from
+  // its cell's arrival at the earliest
+  function automatic void read_discarded();
+    void'(reads_waiting.pop_front());
+    rx_drops_low++;
+    top_flag_raise(TOP_RX_OVERFLOW, 1'b1);
+    reads_discarded++;
+  endfunction
+
+  function automatic bit reads_answered();
+    foreach (reads_waiting[i]) if (!reads_waiting[i].discard) return 1'b0;
+    return 1'b1;
   endfunction
 
   function automatic void status_check(logic [3:0] target, logic [31:0] value);
@@ -1165,6 +1194,29 @@ module ctu_top_tb;
   task automatic config_sync();
     logic [31:0] value;
     reg_read(TOP, TX_CREDITS, value);
+  endtask
+
+  // A read that the block must discard carries code 3
+  task automatic reg_read_discarded(input logic [3:0] target, input logic [5:0] address);
+    config_request_t request;
+    request.write = 1'b0;
+    request.target = target;
+    request.address = address;
+    request.data = 32'd0;
+    request.code = 2'd3;
+    config_requests.push_back(request);
+  endtask
+
+  task automatic reg_read_within(input logic [3:0] target, input logic [5:0] address, input int limit,
+                                 output bit answered, output logic [31:0] value);
+    int     ticket;
+    longint last;
+    config_access(1'b0, target, address, 32'd0, 1'b0, 1'b0);
+    ticket = config_queued;
+    last = cycle + limit;
+    while (config_done < ticket && cycle < last) @(negedge clk_core);
+    answered = (config_done >= ticket);
+    value = config_result;
   endtask
 
   task automatic reg_write_all(input logic [5:0] address, input logic [31:0] data);
@@ -1331,9 +1383,14 @@ module ctu_top_tb;
         read.target = entry.beats[0][51:48];
         read.address = entry.beats[0][45:40];
         read.checked = (entry.code == 2'd2);
+        read.discard = (entry.code == 2'd3);
         read.sent_before = tx_sent;
         read.returned_before = tx_returned;
         reads_waiting.push_back(read);
+        if (read.discard) begin
+          rx_drops_high++;
+          top_flag_raise(TOP_RX_OVERFLOW, 1'b0);
+        end
         if (read.target > TOP) top_flag_raise(TOP_BAD_TARGET, 1'b1);
       end
       default: begin
@@ -1521,6 +1578,10 @@ module ctu_top_tb;
     longint      write_fs;
     logic        release_exact;
     logic        arrive_exact;
+    logic        gap_may;
+    logic        gap_must;
+    logic        dropped_may;
+    logic        dropped_must;
   } tx_entry_t;
 
   tx_entry_t   tx_expect [LANES][$];
@@ -1570,19 +1631,33 @@ module ctu_top_tb;
   localparam longint NEVER          = 64'h3FFF_FFFF_FFFF_FFFF;
   localparam longint EDGE_MARGIN    = 3;
   localparam longint LATE_GAP       = 10;
-  localparam longint HOLD_LIMIT     = 64;
+  localparam longint OLD_WAIT       = 256;
   localparam longint LEVEL_CROSSING = 32;
 
   longint      tx_cycle       [LANES];
   longint      load_cycle     [LANES];
   longint      tx_filler_load [LANES];
 
-  // Block 0 sent last: its earliest arrival, the spread of its arrival and
-  // its wait counted from the earliest arrival
+  // Block 0 sent last: its earliest arrival and the spread of its arrival
   bit          prev_known  [LANES];
   longint      prev_arrive [LANES];
   longint      prev_spread [LANES];
-  longint      prev_wait   [LANES];
+
+  // Loads since the start, the start's own being 1, the load that sent the
+  // last block 0 (-1 for none in this run) and the wait of the run's first
+  // block 0
+  longint      load_index    [LANES];
+  longint      first_index   [LANES];
+  longint      run_wait_low  [LANES];
+  longint      run_wait_high [LANES];
+
+  // Whether the last cell released since the reset may have been dropped at
+  // the full FIFO, which marks the next accepted cell
+  bit          drop_last_may [LANES];
+
+  // A late cell without a sequence gap has been sent in this run, which
+  // moves later cells by up to a block
+  bit          pause_seen [LANES];
 
   // Start level before the last write and the cycle of that write, with
   // time for the write to pass the configuration path
@@ -1612,6 +1687,10 @@ module ctu_top_tb;
     seq_expected_valid[lane] = 1'b0;
     tx_presented[lane] = 1'b0;
     prev_known[lane] = 1'b0;
+    load_index[lane] = 0;
+    first_index[lane] = -1;
+    drop_last_may[lane] = 1'b0;
+    pause_seen[lane] = 1'b0;
     latency_known[lane] = 1'b0;
     latency_active[lane] = 1'b1;
     tx_accepted_low[lane] = 0;
@@ -1632,11 +1711,11 @@ module ctu_top_tb;
     int         gap;
     bit         after_reset;
     bit         may_not_fit;
+    bit         dropped_may;
     longint     edge_ps;
     tx_entry_t  entry;
     logic [39:0] low;
     logic [39:0] high;
-    if (tx_unjudged[lane]) return;
     edge_ps = now_ps() + longint'(CORE_PERIOD * 500.0);
     ofs_range(lane, low, high);
     after_reset = tx_in_reset[lane] || (now_ps() < tx_rise_ps[lane] + TX_RISE) || (now_ps() < core_rise_ps + TX_RISE + 10000);
@@ -1657,8 +1736,9 @@ module ctu_top_tb;
       tx_overflows_high[lane]++;
       flag_raise(lane, STATUS_TX_OVERFLOW, 1'b0);
     end
+    dropped_may = drop_last_may[lane];
+    drop_last_may[lane] = may_not_fit;
 
-    // The sequence number sets no filler
     if (gap > 0 && !after_reset) begin
       gap_cells[lane]++;
       flag_raise(lane, STATUS_SEQ_GAP, 1'b1);
@@ -1682,6 +1762,10 @@ module ctu_top_tb;
       entry.write_fs = now_fs() + longint'(7.5 * CORE_PERIOD * 1.0e6);
       entry.release_exact = latency_sweep && low == high && r >= play_cell.arrival + WRITE_MAX && !after_reset;
       entry.arrive_exact = 1'b0;
+      entry.gap_may = (gap != 0);
+      entry.gap_must = (gap != 0) && !after_reset;
+      entry.dropped_may = dropped_may;
+      entry.dropped_must = 1'b0;
       tx_expect[lane].push_back(entry);
     end
   endfunction
@@ -1770,25 +1854,70 @@ module ctu_top_tb;
   // Holds
   // --------------------------------------------------------------------------
 
-  // A late block 0 may be held while its wait is below that of the block 0
-  // sent before it, and never from a wait of 64. Waits and gaps count from
-  // the earliest arrivals, so the bounds take the doubt in each arrival, and
-  // the release at 64 is allowed a cycle early.
-  function automatic bit hold_allowed(int lane, tx_entry_t entry, longint load);
-    longint target;
-    if (!prev_known[lane] || !entry.first) return 1'b0;
-    if (entry.arrive_high - prev_arrive[lane] < LATE_GAP) return 1'b0;
-    target = (prev_wait[lane] < HOLD_LIMIT) ? prev_wait[lane] : HOLD_LIMIT;
-    return load - entry.arrive_high < target;
+  // A block 0 with a sequence gap and a known arrival gap leaves in the
+  // first load since the last block 0 that is a multiple of seven loads
+  // from the arrival gap less three on, or that is past it by more than three
+  function automatic bit gap_slot(longint since, longint arrival_gap);
+    return (since % 7 == 0 && since >= arrival_gap - 3) || since > arrival_gap + 3;
   endfunction
 
-  function automatic bit hold_required(int lane, tx_entry_t entry, longint load);
-    longint target;
-    if (!prev_known[lane] || !entry.first) return 1'b0;
-    if (entry.arrive_low - (prev_arrive[lane] + prev_spread[lane]) < LATE_GAP) return 1'b0;
-    target = prev_wait[lane] - prev_spread[lane];
-    if (target > HOLD_LIMIT - 1) target = HOLD_LIMIT - 1;
-    return load - entry.arrive_low < target;
+  // Block 0 at the head in a load: may be held when some reading of the
+  // arrival windows and the cell's flags holds it, must be when every one
+  // does. Waits and arrival gaps take the doubt of both arrivals, and a stamp
+  // may be taken as old from a wait of 256 or 257. A head found past cells
+  // that may have overflowed carries the drop mark. The start's load and a
+  // block 0 ahead of the run's first are never held.
+  function automatic void hold_bounds(int lane, int head, longint load, bit after_drop, output bit may, output bit must);
+    tx_entry_t entry;
+    longint    since;
+    longint    arrive_high;
+    longint    prev_high;
+    longint    wait_low;
+    longint    wait_high;
+    longint    gap_low;
+    longint    gap_high;
+    bit        dropped_may;
+    bit        dropped_must;
+    bit        known_may;
+    bit        known_must;
+    bit        late_may;
+    bit        late_must;
+    bit        gap_rule_may;
+    bit        gap_rule_must;
+    bit        gap_hold_may;
+    bit        gap_hold_must;
+    bit        pause_may;
+    bit        pause_must;
+    entry = tx_expect[lane][head];
+    may = 1'b0;
+    must = 1'b0;
+    if (!entry.first || load_index[lane] <= 1 || first_index[lane] < 0) return;
+
+    arrive_high = (entry.arrive_high < load) ? entry.arrive_high : load;
+    prev_high = prev_arrive[lane] + prev_spread[lane];
+    wait_low = load - arrive_high;
+    wait_high = load - entry.arrive_low;
+    gap_low = entry.arrive_low - prev_high;
+    gap_high = arrive_high - prev_arrive[lane];
+    since = load_index[lane] - first_index[lane];
+    dropped_may = entry.dropped_may || after_drop;
+    dropped_must = entry.dropped_must || after_drop;
+
+    known_may = !prev_known[lane] || (wait_low <= OLD_WAIT && load - prev_high <= OLD_WAIT);
+    known_must = prev_known[lane] && wait_high < OLD_WAIT && load - prev_arrive[lane] < OLD_WAIT;
+    late_may = !prev_known[lane] || gap_high >= LATE_GAP;
+    late_must = prev_known[lane] && gap_low >= LATE_GAP;
+
+    // Gap rule, else the pause rule of a late cell
+    gap_rule_may = entry.gap_may && known_may;
+    gap_rule_must = entry.gap_must && known_must;
+    gap_hold_may = !prev_known[lane] || !gap_slot(since, gap_high);
+    gap_hold_must = prev_known[lane] && !gap_slot(since, gap_low);
+    pause_may = late_may && wait_low < run_wait_high[lane] && wait_low <= OLD_WAIT;
+    pause_must = late_must && wait_high < run_wait_low[lane] && wait_high < OLD_WAIT;
+
+    may = !dropped_must && ((gap_rule_may && gap_hold_may) || (!gap_rule_must && pause_may));
+    must = !dropped_may && (!gap_rule_may || gap_hold_must) && (gap_rule_must || pause_must);
   endfunction
 
   // --------------------------------------------------------------------------
@@ -1800,7 +1929,7 @@ module ctu_top_tb;
     longint latest;
     bit     taken;
     slot_ps = now_ps() + longint'(tx_period[lane] * 500.0);
-    if (!tx_output_judged || tx_unjudged[lane]) return;
+    if (!tx_output_judged) return;
     if (tx_stopped[lane]) begin
       if (tx_stop_edges[lane] < 3) begin
         if (pcs_tx_valid[lane] === 1'b1 && pcs_tx_block[lane] == FILLER_BLOCK && !core_in_reset) begin
@@ -1819,6 +1948,7 @@ module ctu_top_tb;
                          lane, tx_cycle[lane] - 1, tx_expect[lane].size(), lane_start[lane]));
         else start_arrival(lane, tx_cycle[lane] - 1);
         tx_started[lane] = 1'b1;
+        load_index[lane] = 0;
       end else begin
         if (pcs_tx_valid[lane] !== 1'b0) fail($sformatf("pcs_tx_valid%0d is unknown", lane));
         latest = start_latest(lane);
@@ -1837,6 +1967,7 @@ module ctu_top_tb;
       fail($sformatf("pcs_tx_block%0d changed without pcs_tx_ready", lane));
     if (!tx_presented[lane]) begin
       load_cycle[lane] = tx_cycle[lane] - 1;
+      load_index[lane]++;
       if (pcs_tx_block[lane] == FILLER_BLOCK) filler_presented(lane, load_cycle[lane]);
     end
     taken = pcs_tx_ready[lane];
@@ -1847,17 +1978,21 @@ module ctu_top_tb;
   endfunction
 
   // A filler counts as an underrun when its slot found the FIFO empty and
-  // not when it holds a late block 0, however long it waits for
-  // pcs_tx_ready. Each head that the FIFO may have is judged, passing over
-  // cells that may have been dropped.
+  // not when it holds a block 0, however long it waits for pcs_tx_ready.
+  // Each head that the FIFO may have is judged, passing over cells that may
+  // have been dropped.
   function automatic void filler_presented(int lane, longint load);
     bit empty;
     bit held;
+    bit after_drop;
+    bit may;
+    bit must;
     int head;
     tx_fillers[lane]++;
     tx_filler_load[lane] = load;
     empty = 1'b0;
     held = 1'b0;
+    after_drop = 1'b0;
     head = 0;
     while (1'b1) begin
       if (head >= tx_expect[lane].size()) begin
@@ -1865,13 +2000,17 @@ module ctu_top_tb;
         break;
       end
       if (load < tx_expect[lane][head].arrive_high) empty = 1'b1;
-      if (load >= tx_expect[lane][head].arrive_low && hold_allowed(lane, tx_expect[lane][head], load)) held = 1'b1;
+      if (load >= tx_expect[lane][head].arrive_low) begin
+        hold_bounds(lane, head, load, after_drop, may, must);
+        if (may) held = 1'b1;
+      end
       if (!tx_expect[lane][head].optional || !tx_expect[lane][head].first) break;
+      if (tx_expect[lane][head].may_not_fit) after_drop = 1'b1;
       head += 7;
     end
     if (!empty && !held) begin
-      fail($sformatf("lane %0d filler block in tx_clk cycle %0d while block %0d of cell %0d is readable from cycle %0d and not held",
-                     lane, load, tx_expect[lane][0].position, tx_expect[lane][0].number, tx_expect[lane][0].arrive_high));
+      fail($sformatf("lane %0d filler block in tx_clk cycle %0d, load %0d of the run, while block %0d of cell %0d is readable from cycle %0d and not held",
+                     lane, load, load_index[lane], tx_expect[lane][0].position, tx_expect[lane][0].number, tx_expect[lane][0].arrive_high));
     end else if (!held) begin
       underruns_low[lane]++;
       underruns_high[lane]++;
@@ -1896,17 +2035,26 @@ module ctu_top_tb;
   endfunction
 
   function automatic void data_taken(int lane, logic [65:0] block, longint slot_ps, longint load);
-    longint latency;
-    longint tolerance;
-    longint target_low;
-    longint target_high;
-    int     edges;
-    int     held_low;
-    int     held_high;
+    tx_entry_t entry;
+    longint    latency;
+    longint    tolerance;
+    longint    arrive_high;
+    bit        may;
+    bit        must;
+    bit        late_may;
+    bit        late_must;
+    bit        pause_may;
+    bit        pause_must;
+    int        edges;
+    longint    held_low;
+    longint    held_high;
+    bit        after_drop;
+    after_drop = 1'b0;
     while (tx_expect[lane].size() > 0 && tx_expect[lane][0].optional && tx_expect[lane][0].first && tx_expect[lane][0].block != block) begin
       if (tx_expect[lane][0].may_not_fit) begin
         tx_overflows_low[lane]++;
         flag_raise(lane, STATUS_TX_OVERFLOW, 1'b1);
+        after_drop = 1'b1;
       end
       tx_accepted_high[lane] -= 7;
       for (int b = 0; b < 7; b++) void'(tx_expect[lane].pop_front());
@@ -1924,78 +2072,98 @@ module ctu_top_tb;
       fail($sformatf("lane %0d block %0d of cell %0d left in tx_clk cycle %0d, before it was readable",
                      lane, tx_expect[lane][0].position, tx_expect[lane][0].number, load));
     if (tx_expect[lane][0].first) begin
-      if (hold_required(lane, tx_expect[lane][0], load))
-        fail($sformatf("lane %0d cell %0d arrived %0d cycles after the cell before it and left after a wait of %0d cycles, the block 0 before it waited %0d",
-                       lane, tx_expect[lane][0].number, tx_expect[lane][0].arrive_low - prev_arrive[lane],
-                       load - tx_expect[lane][0].arrive_low, prev_wait[lane]));
+      // A cell dropped at the full FIFO marks the next one
+      if (after_drop) begin
+        tx_expect[lane][0].dropped_may = 1'b1;
+        tx_expect[lane][0].dropped_must = 1'b1;
+      end
+      entry = tx_expect[lane][0];
+      hold_bounds(lane, 0, load, 1'b0, may, must);
+      if (must)
+        fail($sformatf("lane %0d block 0 of cell %0d left %0d loads after the block 0 before it, after a wait of %0d cycles, arriving %0d cycles after it (gap %b, first wait of the run %0d to %0d cycles), where it is held",
+                       lane, entry.number, load_index[lane] - first_index[lane], load - entry.arrive_low,
+                       entry.arrive_low - prev_arrive[lane], entry.gap_must, run_wait_low[lane], run_wait_high[lane]));
+
+      // Whether the pause rule can have held this cell to the run's first wait
+      arrive_high = (entry.arrive_high < load) ? entry.arrive_high : load;
+      late_may = !prev_known[lane] || arrive_high - prev_arrive[lane] >= LATE_GAP;
+      late_must = prev_known[lane] && entry.arrive_low - (prev_arrive[lane] + prev_spread[lane]) >= LATE_GAP;
+      pause_may = first_index[lane] >= 0 && late_may && !entry.gap_must && !entry.dropped_must && run_wait_high[lane] > 0;
+      pause_must = first_index[lane] >= 0 && late_must && !entry.gap_may && !entry.dropped_may && run_wait_low[lane] > 0;
 
       // A filler in the slot before shows that the FIFO was empty. Block 0,
       // written in r+7, passes two synchronizer stages and the output
       // register, so it is presented from the third tx_clk edge after its
-      // write, later by its wait when it is held. A zero-delay simulation
-      // gives exactly that edge.
-      held_low = 0;
-      held_high = 0;
-      if (prev_known[lane] && tx_expect[lane][0].arrive_high - prev_arrive[lane] >= LATE_GAP) begin
-        target_high = (prev_wait[lane] < HOLD_LIMIT) ? prev_wait[lane] : HOLD_LIMIT;
-        target_low = prev_wait[lane] - prev_spread[lane];
-        if (target_low > HOLD_LIMIT - 1) target_low = HOLD_LIMIT - 1;
-        if (target_high > 0) begin
-          held_high = int'(target_high) + 1;
-          held_low = (tx_expect[lane][0].arrive_low - (prev_arrive[lane] + prev_spread[lane]) >= LATE_GAP && target_low > 0) ? int'(target_low) : 0;
-        end
-      end
-      if (tx_expect[lane][0].release_exact && tx_ready_mode[lane] == 1 && tx_fillers[lane] > 0 && tx_filler_load[lane] == load - 1) begin
+      // write, later by the run's first wait when the pause rule holds it.
+      // A zero-delay simulation gives exactly that edge. The slot that a
+      // sequence gap gives is not predicted here.
+      held_low = pause_must ? run_wait_low[lane] : 0;
+      held_high = pause_may ? run_wait_high[lane] : 0;
+      if (entry.gap_may && !entry.dropped_must) held_high = OLD_WAIT;
+      if (entry.release_exact && tx_ready_mode[lane] == 1 && tx_fillers[lane] > 0 && tx_filler_load[lane] == load - 1) begin
         edges = 0;
-        foreach (tx_edge_fs[lane][i]) if (tx_edge_fs[lane][i] > tx_expect[lane][0].write_fs) edges++;
+        foreach (tx_edge_fs[lane][i]) if (tx_edge_fs[lane][i] > entry.write_fs) edges++;
         if (edges < 3 + held_low || edges > 3 + held_high)
           fail($sformatf("lane %0d block 0 of cell %0d presented at tx_clk edge %0d after its write in r+7, expected %0d to %0d",
-                         lane, tx_expect[lane][0].number, edges, 3 + held_low, 3 + held_high));
+                         lane, entry.number, edges, 3 + held_low, 3 + held_high));
         if (held_high == 0) begin
-          latency = slot_ps - tx_expect[lane][0].release_ps;
+          latency = slot_ps - entry.release_ps;
           if (sweep_cells[lane] == 0 || latency < sweep_low[lane]) sweep_low[lane] = latency;
           if (sweep_cells[lane] == 0 || latency > sweep_high[lane]) sweep_high[lane] = latency;
           sweep_cells[lane]++;
         end
       end
-      prev_known[lane] = (tx_expect[lane][0].arrive_low != NEVER);
-      prev_arrive[lane] = tx_expect[lane][0].arrive_low;
-      // A block 0 with no latest arrival arrived at the latest in its load
-      if (tx_expect[lane][0].arrive_exact) prev_spread[lane] = 0;
-      else if (tx_expect[lane][0].arrive_high == NEVER) prev_spread[lane] = load - tx_expect[lane][0].arrive_low;
-      else prev_spread[lane] = tx_expect[lane][0].arrive_high - tx_expect[lane][0].arrive_low;
-      prev_wait[lane] = load - tx_expect[lane][0].arrive_low;
 
-      if (tx_expect[lane][0].optional) begin
+      // The run's first wait, taken as 0 from a stamp that may be old
+      if (first_index[lane] < 0) begin
+        run_wait_low[lane] = load - arrive_high;
+        run_wait_high[lane] = load - entry.arrive_low;
+        if (entry.arrive_exact) run_wait_low[lane] = run_wait_high[lane];
+        if (entry.arrive_low == NEVER || run_wait_high[lane] >= OLD_WAIT) run_wait_low[lane] = 0;
+        if (entry.arrive_low == NEVER) run_wait_high[lane] = OLD_WAIT;
+        if (run_wait_low[lane] > OLD_WAIT) run_wait_high[lane] = 0;
+      end
+      first_index[lane] = load_index[lane];
+      prev_known[lane] = (entry.arrive_low != NEVER);
+      prev_arrive[lane] = entry.arrive_low;
+      // A block 0 with no latest arrival arrived at the latest in its load
+      prev_spread[lane] = entry.arrive_exact ? 0 : arrive_high - entry.arrive_low;
+
+      // The cell after an accepted one carries no drop mark
+      if (tx_expect[lane].size() > 7 && tx_expect[lane][7].first) begin
+        tx_expect[lane][7].dropped_may = 1'b0;
+        tx_expect[lane][7].dropped_must = 1'b0;
+      end
+
+      if (entry.optional) begin
         tx_accepted_low[lane] += 7;
-        if (tx_expect[lane][0].may_not_fit) tx_overflows_high[lane]--;
+        if (entry.may_not_fit) tx_overflows_high[lane]--;
         for (int b = 0; b < 7; b++) tx_expect[lane][b].optional = 1'b0;
       end
-      if (tx_expect[lane][0].settles)
+      if (entry.settles)
         for (int i = 0; i < tx_expect[lane].size(); i++) if (tx_expect[lane][i].settles && !tx_expect[lane][i].may_not_fit) begin
           if (tx_expect[lane][i].optional && tx_expect[lane][i].first) tx_accepted_low[lane] += 7;
           tx_expect[lane][i].optional = 1'b0;
         end
 
       // Latency of the client stream, from the first block after the start.
-      // A held cell takes its place from its own arrival, which follows a
-      // release on a clk_core edge, so it keeps the latency before it within
-      // a block and a core period, and the cells after it keep its latency.
+      // Cells after a sequence gap keep it. A cell held to the run's first
+      // wait takes its place from its own arrival, which follows a release
+      // on a clk_core edge, so it and the cells after it keep the latency
+      // within a block and a core period. A cell after a drop at the full
+      // FIFO moves seven blocks earlier and starts a new reference.
+      if (pause_may) pause_seen[lane] = 1'b1;
+      if (entry.dropped_may) latency_known[lane] = 1'b0;
       tolerance = longint'(tx_period[lane] * 1000.0);
-      if (tx_expect[lane][0].in_ps != 0 && latency_active[lane]) begin
-        latency = slot_ps - tx_expect[lane][0].in_ps;
+      if (pause_seen[lane]) tolerance += longint'(CORE_PERIOD * 1000.0);
+      if (entry.in_ps != 0 && latency_active[lane]) begin
+        latency = slot_ps - entry.in_ps;
         if (!latency_known[lane]) begin
           latency_known[lane] = 1'b1;
           latency_ref[lane] = latency;
-        end else if (held_high > 0) begin
-          tolerance += longint'(CORE_PERIOD * 1000.0);
-          if (latency > latency_ref[lane] + tolerance || latency < latency_ref[lane] - tolerance)
-            fail($sformatf("lane %0d cell %0d leaves %0d ps after its client block after a hold, the cells before it %0d ps",
-                           lane, tx_expect[lane][0].number, latency, latency_ref[lane]));
-          latency_ref[lane] = latency;
         end else if (latency > latency_ref[lane] + tolerance || latency < latency_ref[lane] - tolerance) begin
-          fail($sformatf("lane %0d cell %0d leaves %0d ps after its client block, the stream started at %0d ps",
-                         lane, tx_expect[lane][0].number, latency, latency_ref[lane]));
+          fail($sformatf("lane %0d cell %0d leaves %0d ps after its client block, the stream started at %0d ps%s",
+                         lane, entry.number, latency, latency_ref[lane], pause_may ? ", after a pause" : ""));
         end
       end
     end
@@ -2008,40 +2176,158 @@ module ctu_top_tb;
   // Block watch
   // ==========================================================================
 
-  // Client blocks of one lane from the rx_clk edge that samples them on
-  // pcs_rx_block to the tx_clk edge that takes them from pcs_tx_block, at
-  // the ports alone. The transmit model above leaves that lane alone.
-  bit          tx_unjudged [LANES];
-  int          watch_lane = -1;
-  logic [65:0] watch_in [$];
-  longint      watch_in_ps [$];
-  longint      watch_out_in_ps [$];
-  longint      watch_out_latency [$];
-  int          watch_lost = 0;
+  // Client blocks of the watched lanes from the rx_clk edge that samples
+  // them on pcs_rx_block to the tx_clk edge that takes them from
+  // pcs_tx_block, at the ports alone. Blocks leave in order, so the blocks
+  // passed over were lost. Each event (a loss or a reset) opens a stretch of
+  // its lanes, and the blocks taken in before a lane's first event are its
+  // reference.
+  //
+  // tx_clk runs 10 ppm slow against rx_clk, so the latency of blocks on time
+  // grows by that fraction of the time since they went in. Latencies are
+  // taken less that lag, as they stood at the start of the watch, and
+  // WATCH_ROUND covers the rounding of clock edges and of picoseconds.
+  localparam longint WATCH_ROUND = 20;
 
-  function automatic void watch_block_in(int lane, logic [65:0] block);
-    if (lane != watch_lane) return;
-    watch_in.push_back(block);
-    watch_in_ps.push_back(now_ps());
+  bit          watch_on [LANES];
+  logic [65:0] watch_in [LANES][$];
+  longint      watch_in_ps [LANES][$];
+  longint      watch_origin_ps = 0;
+  real         watch_lag [LANES];
+  int          watch_lost [LANES];
+  int          watch_gaps [LANES];
+  int          watch_stretch [LANES];
+  longint      watch_from_ps [LANES][$];
+  int          watch_blocks [LANES][$];
+  longint      watch_low [LANES][$];
+  longint      watch_high [LANES][$];
+
+  function automatic void watch_open(int lane);
+    watch_from_ps[lane].push_back(now_ps());
+    watch_blocks[lane].push_back(0);
+    watch_low[lane].push_back(NEVER);
+    watch_high[lane].push_back(-NEVER);
   endfunction
 
-  // Blocks leave in order, so the blocks passed over were lost
+  function automatic void watch_start(bit [7:0] lanes);
+    watch_origin_ps = now_ps();
+    for (int lane = 0; lane < LANES; lane++) begin
+      watch_on[lane] = lanes[lane];
+      watch_lag[lane] = tx_period[lane] / rx_period[lane] - 1.0;
+      watch_in[lane].delete();
+      watch_in_ps[lane].delete();
+      watch_lost[lane] = 0;
+      watch_gaps[lane] = 0;
+      watch_stretch[lane] = 0;
+      watch_from_ps[lane].delete();
+      watch_blocks[lane].delete();
+      watch_low[lane].delete();
+      watch_high[lane].delete();
+      watch_open(lane);
+    end
+  endfunction
+
+  function automatic void watch_event(bit [7:0] lanes);
+    for (int lane = 0; lane < LANES; lane++) if (lanes[lane] && watch_on[lane]) watch_open(lane);
+  endfunction
+
+  function automatic void watch_block_in(int lane, logic [65:0] block);
+    if (!watch_on[lane]) return;
+    watch_in[lane].push_back(block);
+    watch_in_ps[lane].push_back(now_ps());
+  endfunction
+
   function automatic void watch_block_out(int lane);
-    int found;
-    if (lane != watch_lane || pcs_tx_valid[lane] !== 1'b1 || pcs_tx_ready[lane] !== 1'b1) return;
+    int     found;
+    int     s;
+    longint in_ps;
+    longint latency;
+    if (!watch_on[lane] || pcs_tx_valid[lane] !== 1'b1 || pcs_tx_ready[lane] !== 1'b1) return;
     if (pcs_tx_block[lane] == FILLER_BLOCK) return;
     found = -1;
-    foreach (watch_in[i]) if (found < 0 && watch_in[i] == pcs_tx_block[lane]) found = i;
+    for (int i = 0; i < watch_in[lane].size(); i++) if (watch_in[lane][i] == pcs_tx_block[lane]) begin
+      found = i;
+      break;
+    end
     if (found < 0) begin
       fail($sformatf("lane %0d block %h on pcs_tx_block was never on pcs_rx_block", lane, pcs_tx_block[lane]));
       return;
     end
-    watch_lost += found;
-    watch_out_in_ps.push_back(watch_in_ps[found]);
-    watch_out_latency.push_back(now_ps() + longint'(tx_period[lane] * 500.0) - watch_in_ps[found]);
+    in_ps = watch_in_ps[lane][found];
+    latency = now_ps() + longint'(tx_period[lane] * 500.0) - in_ps;
+    latency -= longint'(real'(in_ps - watch_origin_ps) * watch_lag[lane]);
+    watch_lost[lane] += found;
+    if (found > 0) watch_gaps[lane]++;
     for (int i = 0; i <= found; i++) begin
-      void'(watch_in.pop_front());
-      void'(watch_in_ps.pop_front());
+      void'(watch_in[lane].pop_front());
+      void'(watch_in_ps[lane].pop_front());
+    end
+
+    while (watch_stretch[lane] + 1 < watch_from_ps[lane].size() && watch_from_ps[lane][watch_stretch[lane] + 1] <= in_ps)
+      watch_stretch[lane]++;
+    s = watch_stretch[lane];
+    watch_blocks[lane][s]++;
+    if (latency < watch_low[lane][s]) watch_low[lane][s] = latency;
+    if (latency > watch_high[lane][s]) watch_high[lane][s] = latency;
+  endfunction
+
+  // Every stretch after the reference lies within margin of the reference
+  // spread and spreads no wider than it. The first stretch is the reference,
+  // and least is the fewest blocks it must hold.
+  function automatic void watch_judge(string what, longint margin, int least);
+    longint reference_low;
+    longint reference_high;
+    longint low;
+    longint high;
+    int     blocks;
+    int     off;
+    int     wide;
+    int     empty;
+    string  deviations;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!watch_on[lane]) continue;
+      watch_on[lane] = 1'b0;
+      reference_low = watch_low[lane][0];
+      reference_high = watch_high[lane][0];
+      low = NEVER;
+      high = -NEVER;
+      blocks = 0;
+      off = -1;
+      wide = -1;
+      empty = -1;
+      deviations = "";
+      for (int s = 1; s < watch_from_ps[lane].size(); s++) begin
+        if (watch_blocks[lane][s] < 7) begin
+          if (empty < 0) empty = s;
+          continue;
+        end
+        blocks += watch_blocks[lane][s];
+        if (watch_low[lane][s] < low) low = watch_low[lane][s];
+        if (watch_high[lane][s] > high) high = watch_high[lane][s];
+        if (off < 0 && (watch_low[lane][s] < reference_low - margin || watch_high[lane][s] > reference_high + margin)) off = s;
+        if (wide < 0 && watch_high[lane][s] - watch_low[lane][s] > reference_high - reference_low + WATCH_ROUND) wide = s;
+        deviations = $sformatf("%s %0.3f", deviations, real'(watch_low[lane][s] - reference_low) / 1000.0);
+      end
+      note($sformatf("%s: lane %0d latency %0.3f to %0.3f ns over %0d blocks before, %0.3f to %0.3f ns over %0d blocks in %0d stretches after, %0d blocks lost in %0d gaps; lowest of each stretch less the reference's:%s ns",
+                     what, lane, real'(reference_low) / 1000.0, real'(reference_high) / 1000.0, watch_blocks[lane][0],
+                     real'(low) / 1000.0, real'(high) / 1000.0, blocks, watch_from_ps[lane].size() - 1,
+                     watch_lost[lane], watch_gaps[lane], deviations));
+      if (watch_blocks[lane][0] < least) begin
+        fail($sformatf("%s: lane %0d left %0d blocks taken in before its first event, %0d expected", what, lane, watch_blocks[lane][0], least));
+        continue;
+      end
+      if (watch_from_ps[lane].size() < 2)
+        fail($sformatf("%s: lane %0d had no event", what, lane));
+      if (empty > 0)
+        fail($sformatf("%s: lane %0d left %0d blocks taken in after event %0d and before the next", what, lane, watch_blocks[lane][empty], empty));
+      if (off > 0)
+        fail($sformatf("%s: lane %0d left blocks taken in after event %0d at %0.3f to %0.3f ns, outside %0.3f to %0.3f ns",
+                       what, lane, off, real'(watch_low[lane][off]) / 1000.0, real'(watch_high[lane][off]) / 1000.0,
+                       real'(reference_low - margin) / 1000.0, real'(reference_high + margin) / 1000.0));
+      if (wide > 0)
+        fail($sformatf("%s: lane %0d blocks taken in after event %0d spread over %0.3f to %0.3f ns, the reference over %0.3f ns",
+                       what, lane, wide, real'(watch_low[lane][wide]) / 1000.0, real'(watch_high[lane][wide]) / 1000.0,
+                       real'(reference_high - reference_low) / 1000.0));
     end
   endfunction
 
@@ -2071,6 +2357,13 @@ module ctu_top_tb;
   longint   rx_partial_ps [LANES];
   int       rx_completed [LANES];
   bit       rx_drop_phase [LANES];
+
+  // Receive resets by count of rx_clk cycles, so that resets of several
+  // lanes can overlap: resets left, cycles to the next and low cycles left
+  int       rx_reset_left   [LANES];
+  int       rx_reset_timer  [LANES];
+  int       rx_reset_length [LANES];
+  int       rx_reset_low    [LANES];
 
   // A stream with a budget stops on the cell boundary after that many cells
   int       rx_budget [LANES];
@@ -2237,7 +2530,10 @@ module ctu_top_tb;
   // ==========================================================================
 
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
-    always @(negedge rx_clk[lane]) rx_drive(lane);
+    always @(negedge rx_clk[lane]) begin
+      rx_drive(lane);
+      rx_reset_step(lane);
+    end
 
     always @(posedge rx_clk[lane]) rx_edge(lane);
 
@@ -2416,6 +2712,8 @@ module ctu_top_tb;
       rx_partial_ps[lane] = 0;
       rx_completed[lane] = 0;
       rx_drop_phase[lane] = 1'b0;
+      rx_reset_left[lane] = 0;
+      rx_reset_low[lane] = 0;
       rx_budget[lane] = -1;
       fill_kept[lane] = 0;
       seq_pending_counted[lane] = 0;
@@ -2440,7 +2738,6 @@ module ctu_top_tb;
       sweep_high[lane] = 0;
       sweep_cells[lane] = 0;
       tx_presented_block[lane] = '0;
-      tx_unjudged[lane] = 1'b0;
       tx_cycle[lane] = 0;
       load_cycle[lane] = 0;
       tx_filler_load[lane] = -2;
@@ -2495,7 +2792,7 @@ module ctu_top_tb;
     start = $realtime;
     do begin
       wait_ns(50.0);
-      busy = (rx_queue.size() > 0 || rx_beat >= 0 || reads_waiting.size() > 0);
+      busy = (rx_queue.size() > 0 || rx_beat >= 0 || !reads_answered());
       for (int lane = 0; lane < LANES; lane++) begin
         if (playout[lane].size() > 0 || rx_cells[lane].size() > 0) busy = 1'b1;
         foreach (tx_expect[lane][i]) if (!tx_expect[lane][i].optional) busy = 1'b1;
@@ -3567,23 +3864,88 @@ module ctu_top_tb;
   // Test: lost_cell
   // ==========================================================================
 
-  task automatic test_lost_cell();
+  // Cells lost at the far end leave sequence gaps: single cells lost in the
+  // fabric, then ten stops of the transmit credits, each dropping a burst of
+  // every lane's cells at the full ingress buffers. A playout offset of 500
+  // ns keeps the loop short and still covers the longest stop, so every kept
+  // cell is released on time. Whole cells lost keep their slots exactly, so
+  // every later block must leave within the spread of the blocks before the
+  // first loss, with no margin beyond the rounding.
+  localparam int  LOSS_BLOCKS = 150;
+  localparam int  LOOP_START [LANES] = '{15, 16, 17, 18, 19, 20, 21, 18};
+  localparam int  STOPS = 10;
+  localparam real STOP_NS [STOPS] = '{200.0, 300.0, 240.0, 330.0, 210.0, 280.0, 320.0, 230.0, 260.0, 310.0};
+
+  // The receive clocks are moved against their transmit clocks so that the
+  // lanes cover the transmit period in eighths. A release on a clk_core
+  // edge then reaches the transmit side across a tx_clk edge in some lanes,
+  // so that their arrival stamps vary by a cycle from cell to cell. Each
+  // lane's low phase is lengthened once, with its stream off.
+  task automatic rx_phase_spread();
+    real period;
+    for (int lane = 0; lane < LANES; lane++) begin
+      @(posedge rx_clk[lane]);
+      #0.01;
+      period = rx_period[lane];
+      rx_period[lane] = period + 2.0 * real'(lane) * (tx_period[lane] / 8.0 - 0.14);
+      @(negedge rx_clk[lane]);
+      #0.01;
+      rx_period[lane] = period;
+    end
+  endtask
+
+  task automatic loop_setup(input logic [31:0] latency);
     loopback = 1'b1;
-    reg_write_all(TX_START_LEVEL, 32'd10);
+    for (int lane = 0; lane < LANES; lane++) reg_write(4'(lane), TX_START_LEVEL, 32'(LOOP_START[lane]));
+    reg_write_all(LATENCY, latency);
     config_sync();
+    rx_phase_spread();
+  endtask
+
+  task automatic credit_burst_stop(input real length_ns);
+    for (int lane = 0; lane < LANES; lane++) rx_drop_phase[lane] = 1'b1;
+    credit_hold = 1'b1;
+    wait_ns(length_ns);
+    credit_hold = 1'b0;
+    wait_ns(150.0);
+    for (int lane = 0; lane < LANES; lane++) rx_drop_phase[lane] = 1'b0;
+  endtask
+
+  task automatic test_lost_cell();
+    longint drops [LANES];
+    loop_setup(32'd8000);
+    watch_start(8'hFF);
     traffic_start(8'hFF);
-    wait_ns(3000.0);
+    wait_ns(1000.0);
 
     // the fabric loses one cell of lane 5, and later one of lane 0
+    watch_event(8'hFF);
     loop_keep[5] = 0;
     loop_losses[5] = 1;
-    wait_ns(1500.0);
+    wait_ns(300.0);
     loop_keep[0] = 0;
     loop_losses[0] = 1;
-    wait_ns(2500.0);
+    wait_ns(300.0);
+
+    // credit stops
+    for (int lane = 0; lane < LANES; lane++) drops[lane] = ingress_drops[lane];
+    for (int k = 0; k < STOPS; k++) begin
+      watch_event(8'hFF);
+      credit_burst_stop(STOP_NS[k]);
+      wait_ns(250.0);
+    end
+    wait_ns(400.0);
     traffic_stop();
     drain(3000.0);
-    if (gap_cells[5] != 1 || gap_cells[0] != 1) fail("the lost cells did not show as sequence gaps");
+    watch_judge("losses", WATCH_ROUND, LOSS_BLOCKS);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (gap_cells[lane] < STOPS + ((lane == 0 || lane == 5) ? 1 : 0))
+        fail($sformatf("lane %0d counted %0d sequence gaps over %0d credit stops", lane, gap_cells[lane], STOPS));
+      if (ingress_drops[lane] - drops[lane] < 2 * STOPS)
+        fail($sformatf("lane %0d dropped %0d cells in %0d credit stops", lane, ingress_drops[lane] - drops[lane], STOPS));
+      if (watch_gaps[lane] < STOPS + ((lane == 0 || lane == 5) ? 1 : 0))
+        fail($sformatf("lane %0d lost blocks in %0d places over %0d credit stops", lane, watch_gaps[lane], STOPS));
+    end
     final_checks();
   endtask
 
@@ -3817,70 +4179,210 @@ module ctu_top_tb;
   endtask
 
   // ==========================================================================
+  // Test: credit_reads
+  // ==========================================================================
+
+  // Reads wait between a write of 0 and a write of 16 to TX_CREDITS, with
+  // nothing in flight. No response can leave before the second write has
+  // been served, so that write must not wait behind the reads.
+  localparam int READS_WAITING = 6;
+  localparam int RESPONSES     = 4;
+  localparam int STALL_CYCLES  = 128;
+
+  task automatic credit_reads_idle();
+    logic [31:0] value;
+    bit          answered;
+    longint      limit;
+    while (credit_due.size() > 0) @(negedge clk_core);
+    cycles(40);
+    reg_read_within(TOP, TX_CREDIT_COUNT, CREDIT_WAIT, answered, value);
+    if (!answered) fail("no response to a read of TX_CREDIT_COUNT at the start");
+    else if (value != 32'd16) fail($sformatf("TX_CREDIT_COUNT reads %0d at the start, 16 expected", value));
+    limit = cycle + CREDIT_WAIT;
+    while ((credit_due.size() > 0 || rx_credit[8] < 4) && cycle < limit) @(negedge clk_core);
+    if (rx_credit[8] < 4) fail($sformatf("only %0d of 4 control credits back at the start", rx_credit[8]));
+    cycles(40);
+  endtask
+
+  // TX_CREDITS and the count are back at 16 and data cells leave again
+  task automatic credit_reads_recovered(input string step, input int cells_before);
+    logic [31:0] value;
+    bit          answered;
+    int          matched;
+
+    reg_read_within(TOP, TX_CREDITS, CREDIT_WAIT, answered, value);
+    if (!answered) begin
+      fail($sformatf("no response to a read of TX_CREDITS %s in %0d cycles, %0d cells on fab_tx since the write of 0",
+                     step, CREDIT_WAIT, tx_cells_seen - cells_before));
+      return;
+    end
+    if (value != 32'd16) fail($sformatf("TX_CREDITS reads %0d %s, 16 expected", value, step));
+
+    while (credit_due.size() > 0) @(negedge clk_core);
+    cycles(40);
+    reg_read_within(TOP, TX_CREDIT_COUNT, CREDIT_WAIT, answered, value);
+    if (!answered) fail($sformatf("no response to a read of TX_CREDIT_COUNT %s", step));
+    else if (value != 32'd16) fail($sformatf("TX_CREDIT_COUNT reads %0d %s, 16 expected", value, step));
+
+    matched = cells_matched[0];
+    traffic_start(8'h01);
+    wait_ns(500.0);
+    if (cells_matched[0] - matched < 10)
+      fail($sformatf("%0d data cells of lane 0 on fab_tx in 500 ns %s", cells_matched[0] - matched, step));
+    traffic_stop();
+    drain(1000.0);
+  endtask
+
+  task automatic test_credit_reads();
+    int     count_ticket;
+    int     status_ticket;
+    int     cells;
+    int     discarded;
+    logic [31:0] count_value;
+    logic [31:0] drops_value;
+    logic [31:0] value;
+    longint limit;
+    longint written;
+
+    // two reads
+    config_sync();
+    credit_reads_idle();
+    cells = tx_cells_seen;
+    reg_write(TOP, TX_CREDITS, 32'd0);
+    config_access(1'b0, TOP, TX_CREDIT_COUNT, 32'd0, 1'b0, 1'b0);
+    count_ticket = config_queued;
+    config_access(1'b0, 4'd0, STATUS, 32'd0, 1'b1, 1'b0);
+    status_ticket = config_queued;
+    reg_write(TOP, TX_CREDITS, 32'd16);
+
+    limit = cycle + CREDIT_WAIT;
+    while (config_done < count_ticket && cycle < limit) @(negedge clk_core);
+    count_value = config_result;
+    while (config_done < status_ticket && cycle < limit) @(negedge clk_core);
+    if (config_done < status_ticket) begin
+      fail($sformatf("%0d of 2 responses to the reads between the writes of 0 and 16 to TX_CREDITS in %0d cycles, %0d cells on fab_tx",
+                     config_done - count_ticket + 1, CREDIT_WAIT, tx_cells_seen - cells));
+
+      // A stuck decoder is cleared by a core reset, so that the next step runs
+      core_reset(100.0);
+    end else begin
+      if (count_value != 32'd0)
+        fail($sformatf("TX_CREDIT_COUNT reads %0d between the writes of 0 and 16 to TX_CREDITS, 0 expected", count_value));
+      while (credit_due.size() > 0) @(negedge clk_core);
+      cycles(40);
+      credit_reads_recovered("after two waiting reads", cells);
+    end
+
+    // Six reads between the writes: four fill the response queue, and the
+    // two behind them are discarded once the count has stood at zero for 128
+    // cycles, so the write of 16 is reached
+    reg_read(TOP, RX_DROPS, drops_value);
+    credit_reads_idle();
+    cells = tx_cells_seen;
+    discarded = reads_discarded;
+    written = cycle;
+    reg_write(TOP, TX_CREDITS, 32'd0);
+    config_access(1'b0, TOP, TX_CREDIT_COUNT, 32'd0, 1'b0, 1'b0);
+    count_ticket = config_queued;
+    for (int lane = 0; lane < RESPONSES - 1; lane++) config_access(1'b0, 4'(lane), STATUS, 32'd0, 1'b1, 1'b0);
+    status_ticket = config_queued;
+    for (int lane = RESPONSES - 1; lane < READS_WAITING - 1; lane++) reg_read_discarded(4'(lane), STATUS);
+    reg_write(TOP, TX_CREDITS, 32'd16);
+
+    limit = cycle + CREDIT_WAIT;
+    while (config_done < count_ticket && cycle < limit) @(negedge clk_core);
+    count_value = config_result;
+    if (config_done >= count_ticket && cycle < written + STALL_CYCLES)
+      fail($sformatf("the first response to the reads between the writes of 0 and 16 to TX_CREDITS came %0d cycles after the write of 0, before the reads behind the full queue can be discarded",
+                     cycle - written));
+    while (config_done < status_ticket && cycle < limit) @(negedge clk_core);
+    if (config_done < status_ticket) begin
+      fail($sformatf("%0d of %0d responses to the reads between the writes of 0 and 16 to TX_CREDITS in %0d cycles, %0d cells on fab_tx",
+                     config_done - count_ticket + 1, RESPONSES, CREDIT_WAIT, tx_cells_seen - cells));
+      return;
+    end
+    if (count_value != 32'd0)
+      fail($sformatf("TX_CREDIT_COUNT reads %0d between the writes of 0 and 16 to TX_CREDITS, 0 expected", count_value));
+    credit_reads_recovered($sformatf("after %0d waiting reads", READS_WAITING), cells);
+
+    // The discarded reads count as received cells dropped at a full buffer
+    if (reads_discarded - discarded != READS_WAITING - RESPONSES)
+      fail($sformatf("%0d of the %0d reads behind the full response queue discarded", reads_discarded - discarded, READS_WAITING - RESPONSES));
+    reg_read(TOP, RX_DROPS, value);
+    if (value - drops_value != 32'(READS_WAITING - RESPONSES))
+      fail($sformatf("RX_DROPS rose from %0d to %0d with %0d reads discarded", drops_value, value, READS_WAITING - RESPONSES));
+    reg_read(TOP, TOP_STATUS, value);
+    if (!value[TOP_RX_OVERFLOW]) fail($sformatf("top STATUS reads %h after reads were discarded, rx_overflow clear", value));
+
+    // every control credit back, the discarded reads' too
+    final_checks();
+  endtask
+
+  // ==========================================================================
   // Test: rx_reset_latency
   // ==========================================================================
 
-  // One lane's receive reset in mid-cell, in loopback, moves the arrivals
-  // of its later cells without a sequence gap. Every block sampled after the
-  // reset keeps the latency of the blocks before it. A playout offset of
-  // 400 ns keeps the loop short.
-  localparam int RESET_LANE   = 3;
-  localparam int RESET_CYCLES = 12;
+  // Receive resets of 8 to 20 cycles, in loopback, move the arrivals of the
+  // later cells of their lanes without a sequence gap. Each lane is reset
+  // eight times at its own length, and the blocks taken in after each reset
+  // ends are a stretch of their own. A late cell's arrival is known only to
+  // a tx_clk cycle, so a block after a reset may leave one block period
+  // either side of the blocks before the first reset, and every stretch must
+  // keep to that and stay as steady as those blocks.
+  //
+  // The resets of a lane are RESET_SPACING rx_clk cycles apart, which moves
+  // the release phase of the cells around them by about an eighth of a core
+  // period from reset to reset. A hold that carried the deviation of one
+  // reset into the next would then add the same step at several resets in a
+  // row and leave the bound. A playout offset of 400 ns keeps the loop short.
+  localparam int RESET_ROUNDS  = 8;
+  localparam int RESET_SPACING = 136;
+  localparam int RESET_LENGTH [LANES] = '{8, 20, 11, 17, 14, 9, 19, 12};
+
+  function automatic void rx_reset_step(int lane);
+    if (rx_reset_low[lane] > 0) begin
+      rx_reset_low[lane]--;
+      if (rx_reset_low[lane] == 0) begin
+        rx_rst_n[lane] = 1'b1;
+        watch_event(8'(1 << lane));
+      end
+    end
+    if (rx_reset_left[lane] == 0) return;
+    rx_reset_timer[lane]--;
+    if (rx_reset_timer[lane] > 0) return;
+    rx_reset_timer[lane] = RESET_SPACING;
+    rx_reset_left[lane]--;
+    rx_rst_n[lane] = 1'b0;
+    rx_reset_low[lane] = rx_reset_length[lane];
+  endfunction
 
   task automatic test_rx_reset_latency();
     logic [31:0] value;
-    longint      reference;
-    longint      rise_ps;
-    longint      slack;
-    longint      worst;
-    int          settled;
-    int          checked;
-    int          off;
-    loopback = 1'b1;
-    reg_write_all(TX_START_LEVEL, 32'd18);
-    reg_write_all(LATENCY, 32'd6400);
-    config_sync();
-    tx_unjudged[RESET_LANE] = 1'b1;
-    watch_lane = RESET_LANE;
+    bit          busy;
+    loop_setup(32'd6400);
+    watch_start(8'hFF);
     traffic_start(8'hFF);
-    wait_ns(1200.0);
+    wait_ns(1000.0);
 
-    while (rx_count[RESET_LANE] != 3) @(posedge rx_clk[RESET_LANE]);
-    settled = watch_out_latency.size();
-    if (settled == 0) begin
-      fail($sformatf("no block of lane %0d left before its receive reset", RESET_LANE));
-      return;
+    // The lanes start 17 cycles apart, at different points of a cell
+    for (int lane = 0; lane < LANES; lane++) begin
+      rx_reset_length[lane] = RESET_LENGTH[lane];
+      rx_reset_timer[lane] = 1 + 17 * lane;
+      rx_reset_left[lane] = RESET_ROUNDS;
     end
-    reference = watch_out_latency[settled - 1];
-    rx_reset(RESET_LANE, RESET_CYCLES);
-    rise_ps = now_ps();
-    wait_ns(1200.0);
-
-    // Tags and releases fall on clk_core edges, so a core period of play
-    // stands beside the two blocks
-    slack = longint'((2.0 * tx_period[RESET_LANE] + CORE_PERIOD) * 1000.0);
-    checked = 0;
-    off = 0;
-    worst = 0;
-    for (int i = settled; i < watch_out_latency.size(); i++) begin
-      longint difference;
-      if (watch_out_in_ps[i] < rise_ps) continue;
-      checked++;
-      difference = watch_out_latency[i] - reference;
-      if (difference < 0) difference = -difference;
-      if (difference > slack) off++;
-      if (difference > worst) worst = difference;
-    end
-    note($sformatf("lane %0d: latency %0.3f ns before its receive reset, %0d blocks lost, %0d blocks after it, off by up to %0.3f ns",
-                   RESET_LANE, real'(reference) / 1000.0, watch_lost, checked, real'(worst) / 1000.0));
-    if (checked < 100) fail($sformatf("only %0d blocks of lane %0d left after its receive reset", checked, RESET_LANE));
-    if (off > 0)
-      fail($sformatf("%0d blocks of lane %0d sampled after its receive reset left more than two blocks off the latency of %0.3f ns, up to %0.3f ns",
-                     off, RESET_LANE, real'(reference) / 1000.0, real'(worst) / 1000.0));
+    do begin
+      wait_ns(50.0);
+      busy = 1'b0;
+      for (int lane = 0; lane < LANES; lane++) if (rx_reset_left[lane] > 0 || rx_reset_low[lane] > 0) busy = 1'b1;
+    end while (busy);
+    wait_ns(600.0);
     traffic_stop();
     drain(3000.0);
-    reg_read(4'(RESET_LANE), TX_OVERFLOWS, value);
-    if (value != 32'd0) fail($sformatf("lane %0d TX_OVERFLOWS reads %0d", RESET_LANE, value));
+    watch_judge("receive resets", longint'(RX_PERIOD * 1000.0) + WATCH_ROUND, LOSS_BLOCKS);
+    for (int lane = 0; lane < LANES; lane++) begin
+      reg_read(4'(lane), TX_OVERFLOWS, value);
+      if (value != 32'd0) fail($sformatf("lane %0d TX_OVERFLOWS reads %0d", lane, value));
+    end
   endtask
 
   // ==========================================================================
@@ -4002,7 +4504,7 @@ module ctu_top_tb;
       case (tests[i])
         "workload", "aligned", "backpressure", "servo", "lane_reset", "credits", "core_reset",
         "tod_load", "errors", "lost_cell", "reset_all", "playout": watchdog_ns += 60000.0;
-        "credit_zero", "rx_reset_latency", "start_levels", "due_pairs": watchdog_ns += 20000.0;
+        "credit_zero", "credit_reads", "rx_reset_latency", "start_levels", "due_pairs": watchdog_ns += 20000.0;
         default: begin
           $display("BENCH FAIL unknown test %s", tests[i]);
           $finish;
@@ -4026,6 +4528,7 @@ module ctu_top_tb;
         "reset_all":        test_reset_all();
         "playout":          test_playout();
         "credit_zero":      test_credit_zero();
+        "credit_reads":     test_credit_reads();
         "rx_reset_latency": test_rx_reset_latency();
         "start_levels":     test_start_levels();
         "due_pairs":        test_due_pairs();

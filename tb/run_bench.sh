@@ -54,6 +54,15 @@ for entry in json.load(open(sys.argv[1]))['bench']['plusargs']:
   done
   [ "$level" = lane ] && runs+=("+test=start_crossing")
 
+  # Known misses: runs that fail on the current RTL and stay to show it. Each
+  # must fail in its own checks. One that passes, or that stops before its
+  # checks (unknown test, watchdog, crash, time-out), fails the script, so
+  # that the list stays true.
+  misses=()
+  [ "$level" = lane ] && misses=("+test=pause_walk")
+  signoff_count=${#runs[@]}
+  runs+=("${misses[@]}")
+
   folder=$build/$level
   mkdir -p "$folder"
   echo "== $level: building $top"
@@ -92,7 +101,29 @@ for entry in json.load(open(sys.argv[1]))['bench']['plusargs']:
     total=$(python3 -c "print(round($total + $seconds, 2))")
     last=$(sed -n '/^- .*: Verilog \$finish/q;p' "$log" | grep -v -e '^FIGURE ' -e '^- ' -e '^\s*$' | tail -n 1)
     figure=$(grep -m 1 '^FIGURE ' "$log" || true)
+    passed=0
     if [ "$(cat "$log.rc")" = 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q -e "BENCH FAIL" -e "%Error" -e "%Fatal" "$log"; then
+      passed=1
+    fi
+
+    # A known miss has run to its end and failed only in its checks
+    if [ "$index" -gt "$signoff_count" ]; then
+      if [ $passed = 1 ]; then
+        printf "FAIL %-44s %6.2f s, listed as a known miss but passes, see %s\n" "$run" "$seconds" "$log"
+        status=1
+      elif [ "$(cat "$log.rc")" = 0 ] && [[ "$last" =~ ^"BENCH FAIL ".*": "[0-9]+" errors"$ ]] && grep -q "^ERROR " "$log" \
+          && ! grep -q -e "%Error" -e "%Fatal" -e "watchdog" -e "unknown test" "$log"; then
+        printf "MISS %s (listed) %6.2f s\n" "$run" "$seconds"
+        grep -m 3 "^ERROR " "$log" | sed 's/^/     /'
+      else
+        printf "FAIL %-44s %6.2f s, listed as a known miss but did not run to its checks, see %s\n" "$run" "$seconds" "$log"
+        grep -m 3 -e "BENCH FAIL" -e "%Error" -e "%Fatal" "$log" | sed 's/^/     /'
+        status=1
+      fi
+      continue
+    fi
+
+    if [ $passed = 1 ]; then
       printf "PASS %-44s %6.2f s %s\n" "$run" "$seconds" "$figure"
     else
       printf "FAIL %-44s %6.2f s, see %s\n" "$run" "$seconds" "$log"

@@ -80,6 +80,7 @@ module unpack_continue_mutant (
   logic        high_original;
   logic [72:0] entry_low_original;
   logic [72:0] entry_high_original;
+  logic [1:0]  info_original;
   logic        overflow_original;
   logic        gap_original;
   logic        reserve_mutant;
@@ -87,6 +88,7 @@ module unpack_continue_mutant (
   logic        high_mutant;
   logic [72:0] entry_low_mutant;
   logic [72:0] entry_high_mutant;
+  logic [1:0]  info_mutant;
   logic        overflow_mutant;
   logic        gap_mutant;
 
@@ -104,6 +106,7 @@ module unpack_continue_mutant (
     .write_high   (high_original),
     .entry_low    (entry_low_original),
     .entry_high   (entry_high_original),
+    .cell_info    (info_original),
     .tx_overflow  (overflow_original),
     .seq_gap      (gap_original)
   );
@@ -122,6 +125,7 @@ module unpack_continue_mutant (
     .write_high   (high_mutant),
     .entry_low    (entry_low_mutant),
     .entry_high   (entry_high_mutant),
+    .cell_info    (info_mutant),
     .tx_overflow  (overflow_mutant),
     .seq_gap      (gap_mutant)
   );
@@ -132,6 +136,7 @@ module unpack_continue_mutant (
     assert (high_mutant == high_original);
     assert (entry_low_mutant == entry_low_original);
     assert (entry_high_mutant == entry_high_original);
+    assert (info_mutant == info_original);
     assert (overflow_mutant == overflow_original);
     assert (gap_mutant == gap_original);
   end
