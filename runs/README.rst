@@ -102,6 +102,11 @@ its record says otherwise. A dash means the stage did not produce the figure.
    85   ctu_top  clock tree         +0.2      0.0       -0.0     -         -      7,369       r85_top_make_7e79d80.rst
    86   ctu_top  global route       -         -         -        502       -      -           r86_top_grt_current.rst
    87   ctu_top  global route       -54.0     -413.1    -20.9    0         -      8,195       r87_top_grt_lane_blockages.rst
+   88   ctu_top  detailed route     -         -         -        0         117    -           r88_top_drt_lane_blockages.rst
+   89   ctu_lane sign-off           +20.8     0.0       +0.5     0         0      4,088       r89_lane_make_flags.rst
+   90   ctu_lane sign-off           +5.2      0.0       -7.3     0         0      4,090       r90_lane_slew_round.rst
+   91   ctu_lane sign-off           +7.8      0.0       +0.9     0         0      4,125       r90_lane_slew_round.rst
+   92   ctu_top  global route       -67.8     -1,444    -16.1    0         -      8,305       r92_top_grt_flags.rst
    ==== ======== ================== ========= ========= ======== ========= ====== =========== ========================
 
 Run 8 was stopped in the sixth iteration of detailed routing; its DRC
@@ -288,6 +293,15 @@ Run 87 is the global route stage of run 85's top with the lanes' M6 as
 routing blockages, by make on eight threads; its first run stopped in the
 setup repair on a router error, and the figures are those of its second
 run, with the repairs outside the stage's incremental route.
+Run 88 is the detailed route of run 87's top by make on eight threads,
+stopped by the end of a session at the start of its eighth iteration; its
+DRC column is the router's marker count after the seventh.
+Run 89 is the lane of the flagged holds by make, through its ECO and
+sign-off run; its record also gives the synthesized areas of a version that
+did not fit the lane's outline. Runs 90 and 91 add a slew round after run
+89's ECO, by make on six threads, with hold repaired to 6 ps and to 20 ps;
+their figures are those of the sign-off command. Run 92 is the top's global
+route stage on the lane views of run 89, by make on eight threads.
 
 The top's area counts its own cells only; the eight lanes and sixteen macros
 are placed as blocks.
@@ -295,4 +309,4 @@ are placed as blocks.
 ``signoff.csv`` holds the main figures of the last recorded run of each
 level. The sign-off command writes it (``signoff run ... --record``), and
 its record check compares later runs with it. The lane's row comes from
-run 84.
+run 91.
