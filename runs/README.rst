@@ -107,6 +107,7 @@ its record says otherwise. A dash means the stage did not produce the figure.
    90   ctu_lane sign-off           +5.2      0.0       -7.3     0         0      4,090       r90_lane_slew_round.rst
    91   ctu_lane sign-off           +7.8      0.0       +0.9     0         0      4,125       r90_lane_slew_round.rst
    92   ctu_top  global route       -67.8     -1,444    -16.1    0         -      8,305       r92_top_grt_flags.rst
+   93   ctu_top  global route       -92.2     -1,175    -12.9    0         -      8,329       r92_top_grt_flags.rst
    ==== ======== ================== ========= ========= ======== ========= ====== =========== ========================
 
 Run 8 was stopped in the sixth iteration of detailed routing; its DRC
@@ -301,7 +302,8 @@ sign-off run; its record also gives the synthesized areas of a version that
 did not fit the lane's outline. Runs 90 and 91 add a slew round after run
 89's ECO, by make on six threads, with hold repaired to 6 ps and to 20 ps;
 their figures are those of the sign-off command. Run 92 is the top's global
-route stage on the lane views of run 89, by make on eight threads.
+route stage on the lane views of run 89, by make on eight threads, and run
+93 the same stage on run 91's lane views.
 
 The top's area counts its own cells only; the eight lanes and sixteen macros
 are placed as blocks.

@@ -1,6 +1,6 @@
-===================================================
-Run 92: the top's global route on the flagged holds
-===================================================
+============================================================
+Runs 92 and 93: the top's global route on the flagged holds
+============================================================
 
 Run 92 builds the top of the RTL with the transmit flags and the response
 queue (commit 7409e9e) by ``make THREADS=8 top-grt``
@@ -41,7 +41,33 @@ setup repair ended at -36.5 ps on its own view, and the fresh estimate
 after legalization and the incremental route lost another 31 ps, as in
 runs 75 to 87.
 
-2 Not checked
+2 Run 93
+========
+
+Run 93 is the same stage made again by ``make THREADS=8 top-grt`` (cores 8
+to 14) on the views of run 91's lane, which the stage's hash requires. It
+also converged with no overflow, in 2 h 8 min:
+
+.. table:: Runs 92 and 93 at global route
+
+   ========================================= ============== ==============
+   Figure                                    Run 92         Run 93
+   ========================================= ============== ==============
+   Setup WNS / TNS at SS (ps)                -67.8 / -1,444 -92.2 / -1,175
+   Hold at the stage (ps)                    -16.1          -12.9
+   Pins over the slew limit                  63             63
+   Cell area (um2)                           8,305.2        8,328.5
+   Hold buffers                              4.83%          5.08%
+   ========================================= ============== ==============
+
+Its worst paths now start at ``u_clock_reset.east_reset_n_reg``::
+
+   clk_core      -92.2     12  u_clock_reset.east_reset_n_reg/QN -> u_config.g_lane[0].u_lane_gate.enable_reg/D
+   clk_core      -79.6      9  u_clock_reset.east_reset_n_reg/QN -> tod[2]_reg/D
+
+Run 93's database is the start of the top's detailed route.
+
+3 Not checked
 =============
 
 The top was not detail-routed, so its ECO and sign-off items are unknown

@@ -79,9 +79,9 @@ on this RTL while the project's own register-paired proof
 (`make check-rtl-lane`) proves the RTL equivalent to the synthesized and
 final netlists. The top of this RTL has reached the end of its global
 route stage on the views of run 89's lane, with no overflow and setup
--67.8 ps and hold -16.1 ps on its estimate (run 92); a second run of that
-stage on the final lane views was started at the end of this work and has
-no result here. The top's detailed route, ECO and sign-off of this RTL have
+-67.8 ps and hold -16.1 ps on its estimate (run 92), and again on run 91's
+lane views, at setup -92.2 ps (from the east reset register) and hold
+-12.9 ps (run 93). The top's detailed route, ECO and sign-off of this RTL have
 not been run, and its detailed route alone has taken over 3 h 20 min on
 eight threads (runs 81 and 88). The figures of run 88 and earlier below
 belong to earlier RTL: the top of commit 8d69361 is detail-routed by
@@ -189,8 +189,8 @@ Open, with what is known of each:
    ends at setup -67.8 ps (`u_tod.lead[5]_reg` into lane 4's
    `boundary_time`, then the playout data gate enable), hold -16.1 ps and
    63 pins over the slew limit on its estimate, in 2 h 12 min on eight
-   threads (run 92, on run 89's lane views). The stage is stale for `make`
-   since the lane's slew round (runs 90 and 91) rewrote the lane's views.
+   threads (run 92, on run 89's lane views); on run 91's views it ends at
+   -92.2 ps and -12.9 ps (run 93), whose database starts the detailed route.
    The detailed route took 3 h 20 min to its eighth iteration in run 88,
    so the top's route, ECO and sign-off take most of a working day here.
 
@@ -224,7 +224,7 @@ simulation passes on both levels.
 | Coverage, in CI | lane 100% of lines, 99.62% of branches (the old first block 0 in `lane_tx_out.sv` line 239 not reached); top 99.75% of lines and 99.37% of branches (CI on commit 7409e9e), the misses in `top_config` and the same `lane_tx_out` branch |
 | Murphi models (`make model`) | 6 of 6 expected outcomes |
 | Lane, current design | `SIGNOFF OPEN` (run 91): 26 items pass, `rtl` open as a `tool:` row with the own proof passing; the lane of commit 90f4bb3's RTL was signed off (run 84) |
-| Top, current design | global route stage on run 89's lane views (run 92: no overflow, setup -67.8 ps and hold -16.1 ps on its estimate); not detail-routed; the RTL before commit 82f3914 was detail-routed (runs 71 and 81) |
+| Top, current design | global route stage on run 91's lane views (run 93: no overflow, setup -92.2 ps and hold -12.9 ps on its estimate); not detail-routed; the RTL before commit 82f3914 was detail-routed (runs 71 and 81) |
 | `signoff run --early` | passes on the placed lane and on the top's synthesized netlist (CI on commit 1f31f68) |
 | Own checks | lane hold tally 5.69%, SLVT 4.48% and RTL equivalence pass (run 91); lane floorplan, scan shift and clock slew passed on run 84; flat timing fails on run 65's top (run 67); the top's checks and those that read both levels need the signed-off top |
 | Hand-off views | written only for the design before commit 863e113 |
@@ -288,8 +288,9 @@ simulation passes on both levels.
   average of about 13, and the script then fails; the sign-off bench
   (20.6 s of simulation) is within the budget. The probe takes the gap and
   drop flags from `lane_tx_unpack` as given.
-- The top's global route of run 92 used run 89's lane views, so `make`
-  runs that stage again on run 91's views before the top's detailed route.
+- The top's global route of run 93 ends at setup -92.2 ps on paths from
+  `u_clock_reset.east_reset_n_reg`, which run 92 on the earlier lane views
+  did not show among its worst; the cause was not traced.
 - The top bench's `due_pairs` test makes two block 0 readable at one
   `tx_clk` edge by stepping the release phase over eight trials, which is
   worked out for the bench's 212.5 MHz transmit clocks; a change of clock
