@@ -89,7 +89,7 @@ belong to earlier RTL: the top of commit 8d69361 is detail-routed by
 fails the sign-off command on setup, hold and slew before its ECO, and
 passes the clocks item. Figures name their run; each run's record in
 `runs/` names the commit it ran, and the figures of this README come from
-runs 18 to 92 there.
+runs 18 to 93 there.
 
 Closed:
 
