@@ -220,7 +220,7 @@ simulation passes on both levels.
 |---|---|
 | RTL, both levels | complete; changed after the freeze at bd25d73 in 863e113 and c1be0b3, each naming its report |
 | Benches (`signoff --only lock,design,bench`) | lane 12 of 12 runs, top 12 of 12 runs (CI on commit 7409e9e); the lane's `test=pause_walk` is a listed miss of `tb/run_bench.sh` |
-| Mutants | lane 28 of 30 and 20 of 20 (CI on commit 7409e9e), survivors 14 (proved to change no output, `tests/formal/`) and 15 (`last_old` set at 248 or 264 cycles, no test or proof yet); top 27 of 30 and 18 of 20 (CI on commit 7409e9e), survivors 16 and 24 proven as before, 29 (`column_rst_n[3]`) and the control set's 96 and 104 (the second block 0 of one `tx_clk` cycle) without a test or proof |
+| Mutants | lane 28 of 30 and 20 of 20 (CI on commit 7409e9e), survivors 14 and 15 (`last_old` set at 248 or 264 cycles) proved to change no output (`tests/formal/`, 14 of 14 tasks as expected); top 27 of 30 and 18 of 20 (CI on commit 7409e9e), survivors 16 and 24 proven as before, 29 (`column_rst_n[3]`) and the control set's 96 and 104 (the second block 0 of one `tx_clk` cycle) without a test or proof |
 | Coverage, in CI | lane 100% of lines, 99.62% of branches (the old first block 0 in `lane_tx_out.sv` line 239 not reached); top 99.75% of lines and 99.37% of branches (CI on commit 7409e9e), the misses in `top_config` and the same `lane_tx_out` branch |
 | Murphi models (`make model`) | 6 of 6 expected outcomes |
 | Lane, current design | `SIGNOFF OPEN` (run 91): 26 items pass, `rtl` open as a `tool:` row with the own proof passing; the lane of commit 90f4bb3's RTL was signed off (run 84) |
