@@ -111,9 +111,9 @@ Closed:
   `lane_tx_out` showed the RTL holding the late cell to the wait of the
   block 0 before it, as interface specification 6.1 says (commit
   254e10d).
-- The lane's own checks: on run 91 the hold tally (5.69%), SLVT share
-  (4.48%) and RTL equivalence pass; on run 84 floorplan, scan shift and
-  clock slew passed, and they were not run on run 91. The clock tree, IR share,
+- The lane's own checks on run 91: hold tally (5.69%), SLVT share
+  (4.48%), RTL equivalence, floorplan (8 checks), scan shift (three chains
+  of 4,304, 1,887 and 227 flops) and clock slew pass. The clock tree, IR share,
   reset and flat timing checks need the top's sign-off run and fail
   without it.
 - Top, on the make-built route of run 71: placement, grid, macros, LVS,
@@ -226,7 +226,7 @@ simulation passes on both levels.
 | Lane, current design | `SIGNOFF OPEN` (run 91): 26 items pass, `rtl` open as a `tool:` row with the own proof passing; the lane of commit 90f4bb3's RTL was signed off (run 84) |
 | Top, current design | global route stage on run 91's lane views (run 93: no overflow, setup -92.2 ps and hold -12.9 ps on its estimate); not detail-routed; the RTL before commit 82f3914 was detail-routed (runs 71 and 81) |
 | `signoff run --early` | passes on the placed lane and on the top's synthesized netlist (CI on commit 1f31f68) |
-| Own checks | lane hold tally 5.69%, SLVT 4.48% and RTL equivalence pass (run 91); lane floorplan, scan shift and clock slew passed on run 84; flat timing fails on run 65's top (run 67); the top's checks and those that read both levels need the signed-off top |
+| Own checks | lane hold tally 5.69%, SLVT 4.48%, RTL equivalence, floorplan, scan shift and clock slew pass (run 91); flat timing fails on run 65's top (run 67); the top's checks and those that read both levels need the signed-off top |
 | Hand-off views | written only for the design before commit 863e113 |
 
 ### Placed outlines
