@@ -2841,17 +2841,21 @@ module ctu_top_tb;
     logic [2:0]  lane;
     logic [39:0] tag;
     longint      earliest;
+    bit          after_loss;
   } far_request_t;
 
   far_request_t far_cells [$];
   longint       far_index [LANES];
   logic [5:0]   far_seq   [LANES];
 
-  function automatic void far_cell(int lane, logic [39:0] tag, longint earliest);
+  // A cell after a loss follows one that the far end lost, which takes its
+  // sequence number and its client blocks
+  function automatic void far_cell(int lane, logic [39:0] tag, longint earliest, bit after_loss = 1'b0);
     far_request_t request;
     request.lane = 3'(lane);
     request.tag = tag;
     request.earliest = earliest;
+    request.after_loss = after_loss;
     far_cells.push_back(request);
   endfunction
 
@@ -2862,6 +2866,10 @@ module ctu_top_tb;
     while (far_cells.size() > 0) begin
       request = far_cells.pop_front();
       lane = int'(request.lane);
+      if (request.after_loss) begin
+        far_index[lane] += 7;
+        far_seq[lane]++;
+      end
       for (int b = 0; b < 7; b++) blocks[b] = client_block(300 + lane, far_index[lane] + b);
       far_index[lane] += 7;
       fabric_send(pack_cell(blocks, request.lane, far_seq[lane], request.tag), 4'(lane), request.earliest, 1'b1, 0);
@@ -4435,13 +4443,26 @@ module ctu_top_tb;
   // Two cells already due reach an empty queue back to back and leave it
   // four cycles apart, and both block 0 can then become readable at one
   // tx_clk edge. At a start level of 8 the output starts as the second one
-  // becomes readable, and that cell leaves with a wait of exactly 7. A third
-  // cell arrives late at the empty FIFO and is held to that wait. Every trial
-  // restarts the outputs. The trials step the release phase by an eighth of
-  // a tx_clk period, so that each lane sees both block 0 arrive together. The
-  // spacing is even to keep the write alignment the same in every trial.
+  // becomes readable, and that cell leaves with a wait of exactly 7. Every
+  // trial restarts the outputs. The trials step the release phase by an
+  // eighth of a tx_clk period, so that each lane sees both block 0 arrive
+  // together. The spacing is even to keep the write alignment the same in
+  // every trial.
+  //
+  // The third cell follows a cell lost at the far end and leaves the queue
+  // GAP_AFTER cycles after the second, which is released PAIR_SECOND cycles
+  // after base in lane 0 and 8 cycles later in each lane after it. When the
+  // pair arrived together, the third cell arrives 11 tx_clk cycles after
+  // them, so the gap rule holds its block 0 from 7 to 14 slots after the
+  // second one's. The start gives the second arrival exactly and a zero-delay
+  // simulation gives the third at its earliest, so the hold is judged without
+  // doubt. A fourth cell arrives late at the empty FIFO and is held to the
+  // run's first wait.
   localparam int PAIR_TRIALS  = 8;
   localparam int PAIR_SPACING = 530;
+  localparam int PAIR_SECOND  = 13;
+  localparam int GAP_AFTER    = 57;
+  localparam int LATE_AFTER   = 152;
 
   task automatic test_due_pairs();
     longint      base;
@@ -4463,9 +4484,10 @@ module ctu_top_tb;
 
     base += 800;
     for (int k = 0; k < PAIR_TRIALS; k++) begin
-      // The restart moves against the pair from trial to trial, because a
-      // stamp left from an earlier trial must not match the one due now
-      while (cycle < base - 190 - 20 * (k % 3)) @(negedge clk_core);
+      // The restart comes 20 cycles nearer the pair from trial to trial, three
+      // in turn, because a stamp left from an earlier trial must not match the
+      // one due now. One left from the trial before reads as a later arrival.
+      while (cycle < base - 230 + 20 * (k % 3)) @(negedge clk_core);
       tx_restart();
       due = tod_ahead(base) - 40'd2000;
       for (int lane = 0; lane < LANES; lane++) begin
@@ -4473,7 +4495,9 @@ module ctu_top_tb;
         far_cell(lane, due - servo_ofs[lane], base);
       end
       for (int lane = 0; lane < LANES; lane++)
-        far_cell(lane, tod_ahead(base + 110 + 8 * lane) - servo_ofs[lane], base + 64);
+        far_cell(lane, tod_ahead(base + PAIR_SECOND + GAP_AFTER + 8 * lane) - servo_ofs[lane], base, 1'b1);
+      for (int lane = 0; lane < LANES; lane++)
+        far_cell(lane, tod_ahead(base + PAIR_SECOND + LATE_AFTER + 8 * lane) - servo_ofs[lane], base + 64);
       base += PAIR_SPACING;
     end
     drain(3000.0);
