@@ -956,12 +956,13 @@ module ctu_lane_tb;
   longint      prev_spread = 0;
 
   // Loads since the start, the start's own being 1, the load that sent the
-  // last block 0 (-1 for none in this run) and the wait of the run's first
-  // block 0
+  // last block 0 (-1 for none in this run), the wait of the run's first
+  // block 0 as it holds later cells, and the least wait that block had
   longint      load_index = 0;
   longint      first_index = -1;
   longint      run_wait_low = 0;
   longint      run_wait_high = 0;
+  longint      run_first_wait = 0;
 
   // Whether the last cell released since the reset was dropped at the full
   // FIFO, which marks the next accepted cell
@@ -1393,11 +1394,18 @@ module ctu_lane_tb;
       // A block 0 with no latest arrival arrived at the latest in its load
       arrive_high = (tx_expect[0].arrive_high < load) ? tx_expect[0].arrive_high : load;
       if (first_index < 0) begin
+        run_first_wait = load - arrive_high;
         run_wait_low = load - arrive_high;
         run_wait_high = load - tx_expect[0].arrive_low;
+
+        // A first block 0 that surely waited past OLD_WAIT holds no later
+        // cell, and one that may have holds either none or to its wait
+        if (run_wait_low > OLD_WAIT) begin
+          run_wait_low = 0;
+          run_wait_high = 0;
+        end
         if (tx_expect[0].arrive_low == NEVER || run_wait_high >= OLD_WAIT) run_wait_low = 0;
         if (tx_expect[0].arrive_low == NEVER) run_wait_high = OLD_WAIT;
-        if (run_wait_low > OLD_WAIT) run_wait_high = 0;
       end
       first_index = load_index;
       prev_known = (tx_expect[0].arrive_low != NEVER);
@@ -2537,6 +2545,15 @@ module ctu_lane_tb;
     return -1;
   endfunction
 
+  // The run's first block 0 must have left old for the case to test that
+  // it holds no later cell
+  function automatic void old_first_expect(string what);
+    if (first_index < 0) fail($sformatf("%s: no block 0 left", what));
+    else if (run_first_wait <= OLD_WAIT)
+      fail($sformatf("%s: the first block 0 left after a wait of %0d cycles, not past %0d", what, run_first_wait, OLD_WAIT));
+    else note($sformatf("%s: the first block 0 left after a wait of %0d cycles", what, run_first_wait));
+  endfunction
+
   task automatic fifo_case(input int first_takes, input int second_takes);
     int written;
     int fifth;
@@ -2611,6 +2628,38 @@ module ctu_lane_tb;
       wait_ns(300.0);
       if (pcs_tx_valid !== 1'b0) fail($sformatf("the output started at TX_START_LEVEL %0d", level));
     end
+
+    // a level from 1 to 28 written after one cell has waited past OLD_WAIT
+    // at level 63 starts the output at once, and the late cells after it
+    // leave unheld
+    tx_hold();
+    tx_reset(8);
+    tx_run();
+    reg_write(TX_START_LEVEL, 32'd63);
+    wait_ns(30.0);
+    release_one();
+    releases_wait();
+    repeat (OLD_WAIT + 40) @(negedge tx_clk);
+    reg_write(TX_START_LEVEL, 32'd16);
+    release_stream_cells(4, now_ps() + 200000, -1);
+    egress_settle(2000.0);
+    old_first_expect("start at level 16 after a wait at level 63");
+
+    // the same at level 0, where the PCS takes nothing until the first
+    // cell has waited past OLD_WAIT
+    tx_hold();
+    tx_reset(8);
+    reg_write(TX_START_LEVEL, 32'd0);
+    wait_ns(40.0);
+    if (pcs_tx_valid !== 1'b1) fail("the output did not start at TX_START_LEVEL 0");
+    release_one();
+    releases_wait();
+    repeat (OLD_WAIT + 40) @(negedge tx_clk);
+    tx_run();
+    release_stream_cells(4, now_ps() + 200000, -1);
+    egress_settle(2000.0);
+    old_first_expect("PCS stall from the start at level 0");
+
     tx_hold();
     tx_reset(8);
     tx_run();
