@@ -434,50 +434,70 @@ arriving on time, values from 8 to 28 keep the output running without
 underrun or overflow, and the latency after each start is the same within
 two blocks.
 
-The lane measures the ``tx_clk`` period *P* against *T*, over 64 ``tx_clk``
-cycles first, then over 128, 256 and so on up to 2,048, and from then on
-over every 2,048 cycles. Each measure is good to one core cycle over its
-length, and the first is known within 70 ``tx_clk`` cycles after the core
-reset ends. A transmit reset does not restart the measure, and a period of
-8 ns or more is never known. A load of *T* within a measure makes that
-measure off by the load's step over its length, or leaves *P* unknown where
-the result is 8 ns or more or below zero, until the next measure, at most
-4,096 ``tx_clk`` cycles after the load. A load is meant for start-up
-(section 6).
+The lane measures the ``tx_clk`` period *P* over 64 ``tx_clk`` cycles first,
+then over 128, 256 and so on up to 2,048, and from then on over every 2,048
+cycles. It counts the time of each measure on the core clock at the rate of
+*T*, 128 sixteenths of a ns every nine cycles (section 1.2), on a count of
+its own, so that a load of *T* changes no measure. Each measure is good to
+one core cycle over its length. A reset of the core or of the transmit side
+leaves *P* unknown and starts the measure again, so that no measure spans a
+reset, nor a change of the ``tx_clk`` rate made in a transmit reset. *P* is
+known again within 70 ``tx_clk`` cycles after a core reset ends and within
+80 after ``tx_rst_n`` rises. A period of 8 ns or more is never known.
 
 Each accepted cell has a release step: the time *T* from beat 0 of the cell
 accepted before it to its own beat 0 on ``egr_data``, less 7 *P* for each
 cell dropped between them because it did not fit. The step is long when it
-is 2^15 sixteenths of a ns (2.048 us) or more, or below zero. The first cell
-accepted after a reset of the core or the transmit side, and a cell accepted
-while *P* is not known, have a step of 0.
+is 2^15 sixteenths of a ns (2.048 us) or more, or below zero. A cell
+accepted while *P* is not known has a step of 0, and so has the first cell
+accepted after a reset of the core or the transmit side, or after *P* was
+last unknown. A load of *T* between two accepted cells changes the later
+one's step by the load's step.
 
-After the start, block 0 of a cell is held, and gap fillers are sent
-meanwhile, until the first slot *n* after the block 0 sent before it for
-which (*n* + 1/2) *P* is at or above the cell's release step, so that it
-leaves the nearest whole number of blocks after that block 0. Block 0 of a
-cell with a long step is held as at a start: while the FIFO holds fewer than
-*S* blocks and for at most 7 floor((*S* - 1) / 7) slots, or 21 slots for *S*
-above 28. A slot counts toward
-a hold whether it sends a gap filler, an underrun filler or a block. The
-start's own load and the first block 0 after a reset are never held, and
-neither is a block 0 whose step is not long when the output did not yet
-know *P* as the block 0 before it left, which is possible only within a few
-``tx_clk`` cycles of the first measure.
+After the start, the output places each block 0 against a reference that
+follows the releases. For each block 0 that leaves it keeps a lag *a*, the
+part of its release's deviation from its slot that the reference keeps.
+Block 0 of a cell whose step *s* is not long is held, and gap fillers are
+sent meanwhile, until the first slot *n* after the block 0 sent before it
+for which (*n* + 1/2) *P* is at or above *s* + *a*, with *a* the lag of that
+earlier block 0, so that it leaves the nearest whole number of blocks after
+the reference. Its own lag is then 15/16 (*s* + *a* - *n* *P*): the reference
+moves a sixteenth of the way toward each release, and so follows the mean of
+the releases over about 16 cells. The reference restarts, with a lag of
+-*P*/8 as if the release were *P*/8 late, on the first block 0 after a
+reset, on a block 0 whose step is long or 0 or that leaves when the output
+did not know *P* as the block 0 before it left, and on a block 0 for which
+(*n* + 1/2) *P* - *s* - *a* is one period or more, because it could not
+leave sooner: its release lay more than half a block before the reference,
+or the FIFO held no block for it. Block 0 of a cell with a long step is held as at a
+start: while the FIFO holds fewer than *S* blocks and for at most 7
+floor((*S* - 1) / 7) slots, or 21 slots for *S* above 28. A slot counts
+toward a hold whether it sends a gap filler, an underrun filler or a block.
+The start's own load and the first block 0 after a reset are never held,
+and neither is a block 0 whose step is 0 or that leaves when the output did
+not know *P* as the block 0 before it left.
 
-Client time that the far end loses or pauses (cells lost whole, blocks lost
-in a receive reset, cycles without ``pcs_rx_valid``, or a restart on the same
-grid of tags) therefore keeps its length at the output in whole blocks, and
-every later block keeps the latency of the run's start within the spread of
-the cells' release times. This holds while the difference between two
-successive releases' deviations from the grid, plus the error of *P* over
-the step, stays below half a block, and while no slot finds the FIFO empty.
-A block 0 that arrives after its slot has passed leaves at once, and later
-cells keep the longer latency. After a long step the output keeps the
-latency of a start within two blocks. A change of ``ofs_value`` moves the
-output only where it moves a release step by half a block or more, so the
-FIFO level takes up slower offset slews. Nothing carries over from one loss
-to the next. Gap fillers count neither as underruns nor in ``UNDERRUNS``.
+Cells on time therefore leave one every seven slots, and every block keeps
+the latency of the run's start within the spread of the cells' release
+times: a release that lies less than half a block from the reference holds
+nothing, so the spread of single releases and slews of ``ofs_value``, which
+the reference follows, never move the output, and the FIFO level takes up
+the offset's slews. Client time that the far end
+loses or pauses (cells lost whole, blocks lost in a receive reset, cycles
+without ``pcs_rx_valid``, or a restart on the same grid of tags) moves the
+releases by whole blocks against the reference and keeps its length at the
+output in whole blocks. This holds while each release lies within half a
+block of the mean that the reference follows, and, in the cells after a
+restart, before the reference has moved to that mean, while no release lies
+5/8 of a block or more after the one on which it restarted; and while no
+slot finds the FIFO empty. Releases that spread over less than 3/8 of a
+block about their grid meet it in any order. The reference averages over
+about 16 cells, so releases that scatter at random over three core cycles
+(2.7 ns) about their grid at 16GFC, where half a block is 2.35 ns, keep it
+near their middle and meet it too. A block 0
+that arrives after its slot has passed leaves at once and restarts the
+reference, and later cells keep the longer latency. After a long step the
+output keeps the latency of a start within two blocks. Gap fillers count neither as underruns nor in ``UNDERRUNS``.
 
 The lane checks each released cell's sequence number against the one
 expected. The first cell after a reset of the core or the transmit side sets

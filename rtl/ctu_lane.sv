@@ -411,14 +411,15 @@ module ctu_lane #(
   );
 
   lane_tx_period u_tx_period (
-    .tx_clk       (tx_clk),
-    .tx_rst_n     (tx_core_reset_n),
-    .tx_period    (tx_period),
-    .clk          (clk_core),
-    .rst_n        (core_reset_n),
-    .tod          (tod_q[18:0]),
-    .period_valid (period_valid),
-    .cell_time    (cell_time)
+    .tx_clk        (tx_clk),
+    .tx_core_rst_n (tx_core_reset_n),
+    .tx_rst_n      (tx_reset_n),
+    .tx_period     (tx_period),
+    .clk           (clk_core),
+    .rst_n         (core_reset_n),
+    .read_reset    (read_reset),
+    .period_valid  (period_valid),
+    .cell_time     (cell_time)
   );
 
   // The transmit copy resets with the core, to the register's reset value,

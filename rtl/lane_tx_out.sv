@@ -119,14 +119,20 @@ module lane_tx_out (
   // ------------------------------------------------------------------------
   // Cell holds
   // ------------------------------------------------------------------------
-  // Block 0 of a cell leaves on the slot nearest to its release step after
-  // the block 0 sent before it, so client time lost or paused at the far end
-  // keeps its length in whole blocks. elapsed is (slots since that block 0
-  // + 1/2) periods, in 256ths of a sixteenth of a ns, and saturates. After a
-  // long step block 0 is held as at a start, until the FIFO holds S blocks
-  // or it has been held for the start depth. The first block 0 after a
-  // reset is never held, and neither is the next one when the period was
-  // unknown as the one before it left.
+  // Block 0 of a cell leaves on the slot nearest to its release step after a
+  // reference, so client time lost or paused at the far end keeps its length
+  // in whole blocks. elapsed is (slots since the last block 0 + 1/2) periods
+  // less that block 0's lag, in 256ths of a sixteenth of a ns, and
+  // saturates. The lag of a block 0 that its step placed is 15/16 of its
+  // release's deviation from its slot, so the reference moves a sixteenth
+  // of the way toward each release and follows their mean: the spread of
+  // single releases and slow offset slews hold nothing. The first block 0
+  // after a reset, one with a long or unknown step, one sent while the
+  // period was unknown as the block 0 before it left, and one that leaves a
+  // period or more past its step restart the reference on themselves, with
+  // a lag of -P/8, as if they were released P/8 late. After a long step
+  // block 0 is held as at a start, until the FIFO holds S blocks or it has
+  // been held for the start depth.
   localparam logic [22:0] ELAPSED_MAX = '1;
 
   logic        head_first;
@@ -136,6 +142,12 @@ module lane_tx_out (
   logic [22:0] elapsed;
   logic [23:0] elapsed_next;
   logic        elapsed_known;
+  logic [23:0] past;
+  logic        follows;
+  logic [14:0] past_kept;
+  logic [15:0] restart_add;
+  logic [15:0] follow_add;
+  logic [16:0] elapsed_sent;
   logic [4:0]  held;
   logic        long_hold;
   logic        step_hold;
@@ -145,10 +157,23 @@ module lane_tx_out (
   assign head_first   = head_valid && head_entry[72];
   assign step_due     = {head_info[14:0], 8'd0};
   assign elapsed_next = {1'b0, elapsed} + {9'd0, period};
+  assign past         = {1'b0, elapsed} - {1'b0, step_due};
   assign long_hold    = (level < start_level) && (held < depth_blocks);
-  assign step_hold    = elapsed_known && (elapsed < step_due);
+  assign step_hold    = elapsed_known && past[23];
   assign hold         = first_seen && (head_info[15] ? long_hold : step_hold);
   assign gap_fill     = slot && head_first && hold;
+
+  // past is (n + 1/2) P less the step and the last lag, for a block 0 that
+  // leaves n slots after the last one: below one period where the step
+  // placed the block 0, and more where the FIFO or the cell's arrival kept
+  // it later. The new elapsed is 3/2 P less the new lag, 15/16 (P/2 - past)
+  // or -P/8.
+  assign follows      = first_seen && elapsed_known && !head_info[15] &&
+                        (past[23:15] == 9'd0) && (past[14:0] < period);
+  assign past_kept    = past[14:0] - {4'd0, past[14:4]};
+  assign restart_add  = {2'b00, period[14:1]} + {4'd0, period[14:3]};
+  assign follow_add   = {1'b0, past_kept} + {6'd0, period[14:5]};
+  assign elapsed_sent = {2'b00, period} + (follows ? {1'b0, follow_add} : {1'b0, restart_add});
 
   assign pop        = load && head_valid && !gap_fill;
   assign underrun   = load && !head_valid;
@@ -164,7 +189,7 @@ module lane_tx_out (
 
   always_ff @(posedge clk) begin
     if (sent_first) begin
-      elapsed       <= {8'd0, period} + {9'd0, period[14:1]};
+      elapsed       <= {6'd0, elapsed_sent};
       elapsed_known <= (period != 15'd0);
       held          <= 5'd0;
     end else if (load) begin

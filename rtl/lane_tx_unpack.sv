@@ -84,9 +84,12 @@ module lane_tx_unpack (
   // full FIFO in between, so that the dropped cells' places stay free while
   // time lost at the far end keeps its length. The step is long when it is
   // 2^15 sixteenths or more, or when bit 15 of the time has changed twice
-  // since the last accepted cell. With no cell or period to go by, the step
-  // is 0 and holds nothing.
+  // since the last accepted cell. The step is known from a cell accepted
+  // while the period was known, until the period is next unknown (after a
+  // transmit reset or a load of the time of day); otherwise it is 0 and
+  // holds nothing.
   logic [15:0] step_base;
+  logic        base_known;
   logic [15:0] step;
   logic        tod_bit;
   logic [1:0]  tod_turns;
@@ -94,13 +97,21 @@ module lane_tx_unpack (
   logic        step_long;
 
   assign step       = tod - step_base;
-  assign step_known = armed && period_valid;
+  assign step_known = base_known && period_valid;
   assign step_long  = tod_turns[1] || step[15];
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || read_reset || !period_valid) begin
+      base_known <= 1'b0;
+    end else if (accept) begin
+      base_known <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (accept) begin
       step_base <= tod;
-    end else if (armed && overflow_drop) begin
+    end else if (base_known && overflow_drop) begin
       step_base <= step_base + {6'd0, cell_time};
     end
   end
