@@ -64,18 +64,17 @@
     ],
     "seconds": 20,
     "plusargs": [
-      "+test=basic",
+      "+test=basic,status,ingress",
       "+test=registers",
-      "+test=ingress",
-      "+test=egress",
+      "+test=egress,fifo",
       "+test=servo",
       "+test=resets +verilator+rand+reset+2",
-      "+test=fifo",
-      "+test=status",
-      "+test=start_loss",
-      "+test=arrival_pause,arrival_pairs",
+      "+test=start_loss,arrival_pause,arrival_pairs",
       "+test=far_restart,stall_age",
-      "+test=loss_walk,pause_bound,stall_overflow,pause_walk,short_pauses,drop_loss"
+      "+test=loss_walk,pause_bound,stall_overflow,pause_walk,short_pauses,drop_loss",
+      "+test=ontime_spread",
+      "+test=ontime_losses,period_after_reset,step_load_wrap",
+      "+test=rate_change"
     ]
   },
   "spec": "doc/specification.rst",

@@ -197,6 +197,13 @@ top testbench in ``test=core_reset``, ``test=lane_reset`` and
 ``test=reset_all`` and the lane testbench in its ``test=resets``, and both
 pass on commit 054feac.
 
+A change of a lane's client rate, and so of its ``tx_clk``, is made while
+its ``tx_rst_n`` is low. The transmit reset restarts the lane's measure of the
+``tx_clk`` period, which is known again within 80 ``tx_clk`` cycles after
+``tx_rst_n`` rises. Cells that reach the lane before then leave without the
+holds that keep far-end losses and pauses (interface specification 6.1). A
+load of the time of day does not disturb the measure.
+
 A core reset during which a lane's ``rx_clk`` or ``tx_clk`` stops does not
 clear that lane's ingress buffer or transmit FIFO, and the lane can then send
 stale cells or lose cells until the next core reset with every clock running.

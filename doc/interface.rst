@@ -451,8 +451,9 @@ cell dropped between them because it did not fit. The step is long when it
 is 2^15 sixteenths of a ns (2.048 us) or more, or below zero. A cell
 accepted while *P* is not known has a step of 0, and so has the first cell
 accepted after a reset of the core or the transmit side, or after *P* was
-last unknown. A load of *T* between two accepted cells changes the later
-one's step by the load's step.
+last unknown. A load of *T* between two accepted cells adds the load's step
+to the later one's step, modulo 2^16 sixteenths of a ns, and makes that step
+long where bit 15 of *T* changes twice between the two cells.
 
 After the start, the output places each block 0 against a reference that
 follows the releases. For each block 0 that leaves it keeps a lag *a*, the
@@ -474,8 +475,8 @@ start: while the FIFO holds fewer than *S* blocks and for at most 7
 floor((*S* - 1) / 7) slots, or 21 slots for *S* above 28. A slot counts
 toward a hold whether it sends a gap filler, an underrun filler or a block.
 The start's own load and the first block 0 after a reset are never held,
-and neither is a block 0 whose step is 0 or that leaves when the output did
-not know *P* as the block 0 before it left.
+and neither is a block 0 whose step is 0, or whose step is not long when the
+output did not know *P* as the block 0 before it left.
 
 Cells on time therefore leave one every seven slots, and every block keeps
 the latency of the run's start within the spread of the cells' release

@@ -159,15 +159,20 @@ writes its seven blocks into ``lane_tx_fifo``, two blocks a core cycle.
 while ``pcs_tx_ready`` is 1, once the FIFO has reached its start level or its
 oldest cell has waited the start depth.
 
-``lane_tx_period`` measures the ``tx_clk`` period against the time of day and
-passes it to the output through a toggle crossing. ``lane_tx_unpack`` gives
+``lane_tx_period`` measures the ``tx_clk`` period on the core clock, at the
+rate of the time of day but on a count of its own that no load of the time
+moves, and passes it to the output through a toggle crossing. A core or
+transmit reset restarts the measure, so a change of the client rate in a
+transmit reset never leaves the old period in use. ``lane_tx_unpack`` gives
 each accepted cell its release step, the time of day from the beat 0 of the
 cell accepted before it, less seven periods for each cell dropped at the full
 FIFO in between, and the FIFO passes the step to the output beside the cell's
-block 0. The output adds one period for each slot after a block 0 and sends
-the next block 0 on the slot nearest to its step, so client time lost or
-paused at the far end keeps its length in whole blocks (interface
-specification 6.1). The step is taken from the time of day at the lane,
+block 0. The output keeps a reference that follows the releases. Each block 0
+leaves on the slot nearest to its step from the reference and moves the
+reference a sixteenth of the way toward its own release, so the spread of
+single releases and slow offset slews never move the output, while client
+time lost or paused at the far end keeps its length in whole blocks
+(interface specification 6.1). The step is taken from the time of day at the lane,
 where releases are known to a core cycle, because arrivals seen through the
 FIFO's pointer synchronizer are known only to a ``tx_clk`` cycle, and a
 release spread that straddles a ``tx_clk`` edge would then move the output

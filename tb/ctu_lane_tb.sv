@@ -141,6 +141,7 @@ module ctu_lane_tb;
   bit   rx_clock_on = 1'b1;
   bit   tx_clock_on = 1'b1;
   real  tx_period   = TX_PERIOD;
+  real  rx_period   = RX_PERIOD;
 
   // Edges go at absolute times, so that rounding to the femtosecond never accumulates
   initial begin
@@ -156,7 +157,7 @@ module ctu_lane_tb;
   initial begin
     #(1.313);
     forever begin
-      #(RX_PERIOD / 2.0);
+      #(rx_period / 2.0);
       if (rx_clock_on || rx_clk) rx_clk = ~rx_clk;
     end
   end
@@ -870,8 +871,9 @@ module ctu_lane_tb;
   // Block 0 carries its cell's release step in sixteenths of a ns, as a
   // range over the lane's error of P, and whether the step may or must be
   // long. A step is not known when the cell accepted before it is not
-  // known. A cell accepted while P may not be known yet may instead have a
-  // step of 0 (zero_may). Whether a cell was dropped at the full FIFO since
+  // known. A cell accepted while P may not be known, or right after one
+  // that was, may have a step of 0 (zero_may), and the first cell after a
+  // reset must (zero_must). Whether a cell was dropped at the full FIFO since
   // the one accepted before it is kept as may and must. held_low and
   // held_high count the slots in which block 0 may have been held at the
   // head, for the limit of a hold after a long step.
@@ -887,6 +889,7 @@ module ctu_lane_tb;
     logic        long_may;
     logic        long_must;
     logic        zero_may;
+    logic        zero_must;
     logic        dropped_may;
     logic        dropped_must;
     logic [31:0] cell_number;
@@ -954,16 +957,18 @@ module ctu_lane_tb;
   localparam longint LEVEL_CROSSING = 5;
 
   // Release steps: a step of 2^15 sixteenths or more, or below zero, is
-  // long. The lane knows P 70 tx_clk cycles after a core reset, to one core
-  // cycle in 64 periods, and not before its first 64 cycles have passed.
-  // The output may learn it a few cycles later, and is given five. The
-  // measure over 2,048 cycles follows those over 64 to 1,024, so it is
-  // taken to be in use 4,200 cycles after the reset.
-  localparam longint LONG_STEP      = 32768;
-  localparam longint PERIOD_UNKNOWN = 60;
-  localparam longint PERIOD_KNOWN   = 70;
-  localparam longint PERIOD_OUTPUT  = 75;
-  localparam longint PERIOD_FINE    = 4200;
+  // long. A core or transmit reset leaves P unknown and starts the measure
+  // again. The lane knows P 70 tx_clk cycles after a core reset ends and 80
+  // after tx_rst_n rises, to one core cycle in 64 periods, and not before
+  // its first 64 cycles have passed. The output may learn it a few cycles
+  // later, and is given five. The measures over 128 to 2,048 cycles are
+  // taken to follow one another, each in use five cycles after its end.
+  localparam longint LONG_STEP         = 32768;
+  localparam longint PERIOD_UNKNOWN    = 60;
+  localparam longint PERIOD_KNOWN      = 70;
+  localparam longint PERIOD_KNOWN_TX   = 80;
+  localparam longint PERIOD_OUTPUT_LAG = 5;
+  localparam longint PERIOD_IN_USE     = 5;
 
   longint      tx_cycle = 0;
   longint      load_cycle = 0;
@@ -991,6 +996,29 @@ module ctu_lane_tb;
   int          step_from = STEP_NONE;
   logic [39:0] step_from_time = '0;
   int          step_drops = 0;
+
+  // Whether the lane may or must not have known P as it accepted that cell,
+  // which gives the next one a step of 0
+  bit          step_base_blind_may = 1'b0;
+  bit          step_base_blind_must = 1'b0;
+
+  // The reference of the holds: for each block 0 that leaves, the lane
+  // keeps a lag, the part of its release's deviation from its slot that the
+  // reference keeps. The bench keeps the range of the last block 0's lag in
+  // sixteenths for LAG_CASES readings of the lane's error of P, from -e to
+  // +e; an error of one sign moves the lag furthest, and the others lie
+  // between. first_load_ps is the time of the load that sent that block 0.
+  localparam int  LAG_CASES  = 5;
+  localparam real LAG_MARGIN = 0.5;
+
+  real         lag_low [LAG_CASES];
+  real         lag_high [LAG_CASES];
+  longint      first_load_ps = 0;
+
+  // Slots in which the model must see a block 0 held, and block 0 with a
+  // known step that the model must see leave unheld
+  int          holds_sure = 0;
+  int          frees_sure = 0;
 
   // Whether the last cell released since the reset was dropped at the full
   // FIFO, which marks the next accepted cell
@@ -1026,26 +1054,126 @@ module ctu_lane_tb;
     return longint'(real'(at_ps - core_rise_ps) / (tx_period * 1000.0));
   endfunction
 
+  // The measure starts again at the end of a core reset and when tx_rst_n
+  // rises, so P is judged from the later of the two
+  function automatic bit period_from_tx();
+    return tx_rise_ps > core_rise_ps;
+  endfunction
+
+  function automatic longint period_age(longint at_ps);
+    longint origin;
+    origin = period_from_tx() ? tx_rise_ps : core_rise_ps;
+    return longint'($floor(real'(at_ps - origin) / (tx_period * 1000.0)));
+  endfunction
+
+  // Age by which the lane surely knows P, and by which its output does
+  function automatic longint period_known_age();
+    return period_from_tx() ? PERIOD_KNOWN_TX : PERIOD_KNOWN;
+  endfunction
+
+  function automatic longint period_output_age();
+    return period_known_age() + PERIOD_OUTPUT_LAG;
+  endfunction
+
   // Bound of the lane's error of P in sixteenths, at a time in ps. The
-  // figure is truncated to a 256th of a sixteenth.
+  // measure over 64 cycles is known by the age above, and each longer one,
+  // taken to follow the one before, is in use a few cycles after its own
+  // length more. The figure is truncated to a 256th of a sixteenth.
   function automatic real period_error(longint at_ps);
-    real length;
-    length = (cycles_since_core(at_ps) >= PERIOD_FINE) ? 2048.0 : 64.0;
+    real    length;
+    longint age;
+    longint ready;
+    age = period_age(at_ps);
+    length = 64.0;
+    ready = period_known_age() + PERIOD_IN_USE;
+    for (int j = 1; j <= 5; j++) begin
+      ready += 64 * (1 << j);
+      if (age >= ready) length = 64.0 * real'(1 << j);
+    end
     return CORE_PERIOD * 16.0 / length + 1.0 / 256.0;
   endfunction
 
-  // Slots after the last block 0 at which a block 0 with a step from
-  // step_low to step_high sixteenths is due: the first n for which
-  // (n + 1/2) P reaches the step, over the error of P at at_ps
-  function automatic void due_slots(longint step_low, longint step_high, longint at_ps, output longint low, output longint high);
+  // Reading c of the lane's error of P, from -1 to +1 of the bound
+  function automatic real lag_sign(int c);
+    return real'(c - (LAG_CASES - 1) / 2) / real'((LAG_CASES - 1) / 2);
+  endfunction
+
+  // The lag of a block 0 that leaves n slots after the last one, whose lag
+  // lay from low to high, for a step from s_low to s_high and a period p,
+  // all in sixteenths. With x = s + a - n p, the reference follows where
+  // -p/2 < x <= p/2, to a lag of 15/16 x, and restarts at -p/8 where x is
+  // -p/2 or less (the block 0 left a period or more past its step) or where
+  // restart says so. A range that lies wholly above p/2 is one that should
+  // have held the block 0; the caller reports that, and any lag may follow.
+  function automatic void lag_step(real low, real high, real s_low, real s_high, longint n, real p,
+                                   bit restart_must, bit restart_may, output real new_low, output real new_high);
+    real x_low;
+    real x_high;
+    bit  follow;
+    bit  again;
+    x_low = s_low + low - real'(n) * p;
+    x_high = s_high + high - real'(n) * p;
+    follow = !restart_must && x_high > -p / 2.0 - LAG_MARGIN && x_low <= p / 2.0 + LAG_MARGIN;
+    again = restart_must || restart_may || x_low <= -p / 2.0 + LAG_MARGIN;
+    if (!follow && !again) begin
+      new_low = -15.0 / 32.0 * p - LAG_MARGIN;
+      new_high = 15.0 / 32.0 * p + LAG_MARGIN;
+      return;
+    end
+    new_low = p;
+    new_high = -p;
+    if (follow) begin
+      if (x_low < -p / 2.0) x_low = -p / 2.0;
+      if (x_high > p / 2.0) x_high = p / 2.0;
+      new_low = 15.0 / 16.0 * x_low - 0.05;
+      new_high = 15.0 / 16.0 * x_high + 0.05;
+    end
+    if (again) begin
+      if (-p / 8.0 - 0.05 < new_low) new_low = -p / 8.0 - 0.05;
+      if (-p / 8.0 + 0.05 > new_high) new_high = -p / 8.0 + 0.05;
+    end
+  endfunction
+
+  // Whether a block 0 with a step from s_low to s_high may and must be held
+  // n slots after the last block 0, over the readings of the error of P
+  // from the time of that block 0 on
+  function automatic void step_hold(longint s_low, longint s_high, longint n, output bit may, output bit must);
     real period;
     real error;
+    real p;
+    real half;
     period = tx_period * 16.0;
-    error = period_error(at_ps);
-    low = longint'($ceil(real'(step_low) / (period + error) - 0.5));
-    high = longint'($ceil(real'(step_high) / (period - error) - 0.5));
-    if (low < 1) low = 1;
-    if (high < 1) high = 1;
+    error = period_error(first_load_ps);
+    half = real'(n) + 0.5;
+    may = 1'b0;
+    must = 1'b1;
+    for (int c = 0; c < LAG_CASES; c++) begin
+      p = period + lag_sign(c) * error;
+      if (real'(s_high) + lag_high[c] - half * p > -LAG_MARGIN) may = 1'b1;
+      if (real'(s_low) + lag_low[c] - half * p <= LAG_MARGIN) must = 1'b0;
+    end
+  endfunction
+
+  // The block 0 at the head of tx_expect leaves n slots after the last one
+  function automatic void lag_leave(tx_entry_t entry, longint n, bit restart_must, bit restart_may);
+    real period;
+    real error;
+    real p;
+    real low;
+    real high;
+    period = tx_period * 16.0;
+    error = period_error(first_load_ps);
+    for (int c = 0; c < LAG_CASES; c++) begin
+      p = period + lag_sign(c) * error;
+      if (!entry.step_known) begin
+        lag_low[c] = -15.0 / 32.0 * p - LAG_MARGIN;
+        lag_high[c] = 15.0 / 32.0 * p + LAG_MARGIN;
+        continue;
+      end
+      lag_step(lag_low[c], lag_high[c], real'(entry.step_low), real'(entry.step_high), n, p, restart_must, restart_may, low, high);
+      lag_low[c] = low;
+      lag_high[c] = high;
+    end
   endfunction
 
   // --------------------------------------------------------------------------
@@ -1104,6 +1232,8 @@ module ctu_lane_tb;
     bit         long_may;
     bit         long_must;
     bit         zero_may;
+    bit         zero_must;
+    longint     age;
     longint     step_low;
     longint     step_high;
     longint     elapsed;
@@ -1143,22 +1273,23 @@ module ctu_lane_tb;
 
     // Release step from beat 0 of the cell accepted before, less 7 P for
     // each cell dropped since, long from 2^15 sixteenths or below zero. The
-    // first cell after a reset, and one accepted while P is not known, have
-    // a step of 0.
+    // first cell after a reset, one accepted while P is not known, and the
+    // first one accepted after P was last unknown have a step of 0.
+    age = period_age(now_ps());
     step_known = (step_from != STEP_UNKNOWN);
     long_may = 1'b0;
     long_must = 1'b0;
-    zero_may = 1'b0;
+    zero_must = (step_from == STEP_NONE) || age < PERIOD_UNKNOWN || (step_from == STEP_KNOWN && step_base_blind_must);
+    zero_may = zero_must || age < period_known_age() || step_base_blind_may;
     step_low = 0;
     step_high = 0;
-    if (step_from == STEP_KNOWN && cycles_since_core(now_ps()) >= PERIOD_UNKNOWN) begin
+    if (step_from == STEP_KNOWN && !zero_must) begin
       elapsed = longint'($signed(tod_now - step_from_time));
       drop_time = 7.0 * real'(step_drops) * tx_period * 16.0;
       step_low = elapsed - longint'($ceil(drop_time + 7.0 * real'(step_drops) * period_error(now_ps())));
       step_high = elapsed - longint'($floor(drop_time - 7.0 * real'(step_drops) * period_error(now_ps()))) + step_drops;
       long_must = (step_low >= LONG_STEP) || (step_high < 0);
       long_may = (step_high >= LONG_STEP) || (step_low < 0);
-      zero_may = (cycles_since_core(now_ps()) < PERIOD_KNOWN);
     end
     if (after_reset || may_not_fit) begin
       step_from = STEP_UNKNOWN;
@@ -1166,6 +1297,8 @@ module ctu_lane_tb;
       step_from = STEP_KNOWN;
       step_from_time = tod_now;
       step_drops = 0;
+      step_base_blind_must = age < PERIOD_UNKNOWN;
+      step_base_blind_may = age < period_known_age();
     end
 
     // The sequence number sets no hold
@@ -1187,6 +1320,7 @@ module ctu_lane_tb;
       entry.long_may = long_may;
       entry.long_must = long_must;
       entry.zero_may = zero_may;
+      entry.zero_must = zero_must;
       entry.step_low = step_low;
       entry.step_high = step_high;
       entry.release_ps = now_ps();
@@ -1336,18 +1470,17 @@ module ctu_lane_tb;
   endfunction
 
   // Block 0 at the head in a load: may be held when some reading of the
-  // step, the error of P, the FIFO level and the start level holds it, must
-  // be when every one does. It is due on the first slot n after the last
-  // block 0 for which (n + 1/2) P reaches its step, unless the step is not
-  // long and the output did not know P as that block 0 left. After a long
-  // step it is held as at a start. The start's load and the run's first
-  // block 0 are never held, and a step of 0 holds nothing.
+  // step, the error of P, the lag, the FIFO level and the start level holds
+  // it, must be when every one does. It is due on the first slot n after
+  // the last block 0 for which (n + 1/2) P reaches its step and that block
+  // 0's lag. After a long step it is held as at a start. The start's load
+  // and the run's first block 0 are never held, and neither is one with a
+  // step of 0 or one that leaves when the output did not know P as the last
+  // block 0 left.
   function automatic void hold_bounds(int head, longint load, output bit may, output bit must);
     tx_entry_t entry;
-    longint    since;
-    real       half_slots;
-    real       period;
-    real       error;
+    bit        never_may;
+    bit        never_must;
     bit        step_may;
     bit        step_must;
     bit        level_may;
@@ -1361,16 +1494,13 @@ module ctu_lane_tb;
       return;
     end
 
-    since = load_index - first_index;
-    half_slots = real'(since) + 0.5;
-    period = tx_period * 16.0;
-    error = period_error(entry.release_ps);
-    step_may = !first_blind_must && half_slots * (period - error) < real'(entry.step_high);
-    step_must = !first_blind_may && half_slots * (period + error) < real'(entry.step_low);
+    never_must = entry.zero_must || first_blind_must;
+    never_may = entry.zero_may || first_blind_may;
+    step_hold(entry.step_low, entry.step_high, load_index - first_index, step_may, step_must);
     long_hold(entry, load, level_may, level_must);
 
-    may = (entry.long_may && level_may) || (!entry.long_must && step_may);
-    must = !entry.zero_may && (!entry.long_may || level_must) && (entry.long_must || step_must);
+    may = !never_must && ((entry.long_may && level_may) || (!entry.long_must && step_may));
+    must = !never_may && (!entry.long_may || level_must) && (entry.long_must || step_must);
   endfunction
 
   // --------------------------------------------------------------------------
@@ -1479,6 +1609,7 @@ module ctu_lane_tb;
       if (load >= tx_expect[head].arrive_low) begin
         hold_bounds(head, load, may, must);
         if (may) held = 1'b1;
+        if (must && head == 0 && tx_expect[0].first) holds_sure++;
 
         // Slots of a hold at the head; the low count takes only a block 0
         // that is surely readable and surely the head
@@ -1532,16 +1663,27 @@ module ctu_lane_tb;
     if (tx_expect[0].first) begin
       if (timed) begin
         hold_bounds(0, load, may, must);
+        if (!may && first_index >= 0 && load_index > 1 && tx_expect[0].step_known && !tx_expect[0].zero_may && !first_blind_may)
+          frees_sure++;
         if (must)
           fail($sformatf("block 0 of cell %0d left %0d slots after the last block 0, with a release step of %0d to %0d sixteenths (long %b%b), %0d blocks at most in the FIFO and %0d slots held, where it is held",
                          tx_expect[0].cell_number, load_index - first_index, tx_expect[0].step_low, tx_expect[0].step_high,
                          tx_expect[0].long_may, tx_expect[0].long_must, level_most(load), tx_expect[0].held_high));
       end
 
+      // The reference restarts on the run's first block 0, on one whose
+      // step is long or 0, and on one that leaves when the output did not
+      // know P as the last block 0 left; it follows the others unless they
+      // leave a period or more past their step
+      lag_leave(tx_expect[0], load_index - first_index,
+                first_index < 0 || load_index <= 1 || tx_expect[0].zero_must || tx_expect[0].long_must || first_blind_must,
+                tx_expect[0].zero_may || tx_expect[0].long_may || first_blind_may);
+
       // A block 0 with no latest arrival arrived at the latest in its load
       arrive_high = (tx_expect[0].arrive_high < load) ? tx_expect[0].arrive_high : load;
       if (first_index < 0) run_first_wait = load - arrive_high;
       first_index = load_index;
+      first_load_ps = load_ps;
       if (tx_expect[0].optional) begin
         tx_accepted_low += 7;
         if (tx_expect[0].may_not_fit) tx_overflows_high--;
@@ -1563,8 +1705,8 @@ module ctu_lane_tb;
       if (tx_expect[0].dropped_may || tx_expect[0].long_may || !tx_expect[0].step_known || tx_expect[0].zero_may ||
           first_blind_may)
         latency_known = 1'b0;
-      first_blind_may = cycles_since_core(load_ps) < PERIOD_OUTPUT;
-      first_blind_must = cycles_since_core(load_ps) < PERIOD_UNKNOWN;
+      first_blind_may = period_age(load_ps) < period_output_age();
+      first_blind_must = period_age(load_ps) < PERIOD_UNKNOWN;
     end
     blocks_since_start++;
     tx_taken++;
@@ -1739,6 +1881,59 @@ module ctu_lane_tb;
       fail($sformatf("%s: %0d cells off the latency of %0.3f ns by more than two blocks, up to %0.3f ns; the first, sequence %0d, at %0.3f ns",
                      what, off, real'(reference) / 1000.0, real'(worst) / 1000.0,
                      watch_cells[first_off].seq_number, real'(watch_latency(first_off)) / 1000.0));
+  endfunction
+
+  // Release step of a watched cell in sixteenths, from the cell before it:
+  // T runs 16 sixteenths a ns, in steps of 14 and 15 a core cycle
+  function automatic void watch_step(int index, output real low, output real high);
+    real step;
+    step = real'(watch_cells[index].release_ps - watch_cells[index - 1].release_ps) * 0.016;
+    low = step - 2.0;
+    high = step + 2.0;
+  endfunction
+
+  // Slots after block 0 of cell index - 1 on which block 0 of cell index is
+  // due, from the reference that the watched cells before it set: the first
+  // one's block 0 restarts it, and each later one follows or restarts by
+  // the slots between the block 0 taken. Every watched cell up to index - 1
+  // must have left, in a run that starts after the lane knows P.
+  function automatic void watch_due(int index, output longint low, output longint high);
+    real    period;
+    real    error;
+    real    p;
+    real    s_low;
+    real    s_high;
+    real    lag_min;
+    real    lag_max;
+    real    new_min;
+    real    new_max;
+    longint n;
+    longint due;
+    period = tx_period * 16.0;
+    low = NEVER;
+    high = 0;
+    for (int c = 0; c < LAG_CASES; c++) begin
+      lag_min = 0.0;
+      lag_max = 0.0;
+      for (int k = 0; k <= index; k++) begin
+        error = (k == 0) ? 0.0 : period_error(longint'(watch_cells[k - 1].leave_ps));
+        p = period + lag_sign(c) * error;
+        if (k > 0) watch_step(k, s_low, s_high);
+        n = (k == 0) ? 0 : 7 + watch_cells[k].fillers + watch_cells[k - 1].inner;
+        if (k == index) begin
+          due = longint'($ceil((s_low + lag_min - LAG_MARGIN) / p - 0.5));
+          if (due < low) low = due;
+          due = longint'($ceil((s_high + lag_max + LAG_MARGIN) / p - 0.5));
+          if (due > high) high = due;
+          break;
+        end
+        lag_step(lag_min, lag_max, s_low, s_high, n, p, k == 0, 1'b0, new_min, new_max);
+        lag_min = new_min;
+        lag_max = new_max;
+      end
+    end
+    if (low < 1) low = 1;
+    if (high < 1) high = 1;
   endfunction
 
   // ==========================================================================
@@ -1952,10 +2147,11 @@ module ctu_lane_tb;
     return -1;
   endfunction
 
-  // Releases wait until the lane knows P, so that no step is 0 for want of
-  // it
+  // Releases wait until the lane and its output know P after the last core
+  // or transmit reset, so that no step but the first cell's is 0 for want
+  // of it
   task automatic period_wait();
-    while (cycles_since_core(now_ps()) < PERIOD_KNOWN) @(negedge tx_clk);
+    while (period_age(now_ps()) < period_output_age()) @(negedge tx_clk);
   endtask
 
   // Every block that the model expects taken, or the limit
@@ -2291,8 +2487,10 @@ module ctu_lane_tb;
     tx_run();
 
     // the grid moves one block later after ten cells and four more after
-    // twenty, and each of these cells is held to its release step
+    // twenty, and each of these cells is held to its release step; the
+    // cells wait until the lane knows P again after the transmit reset
     tx_reset(8);
+    period_wait();
     start = now_ps() + 20000;
     for (int k = 0; k < 30; k++) begin
       at = start + CELL_PS * k + TX_PS * ((k >= 10 ? 1 : 0) + (k >= 20 ? 4 : 0));
@@ -2801,12 +2999,14 @@ module ctu_lane_tb;
 
     // a level from 1 to 28 written after one cell has waited past OLD_WAIT
     // at level 63 starts the output at once, and the cells after it are
-    // held to their release steps
+    // held to their release steps, the first cell coming once the lane
+    // knows P, so that the second one's step is not 0
     tx_hold();
     tx_reset(8);
     tx_run();
     reg_write(TX_START_LEVEL, 32'd63);
     wait_ns(30.0);
+    period_wait();
     release_one();
     releases_wait();
     repeat (OLD_WAIT + 40) @(negedge tx_clk);
@@ -2822,6 +3022,7 @@ module ctu_lane_tb;
     reg_write(TX_START_LEVEL, 32'd0);
     wait_ns(40.0);
     if (pcs_tx_valid !== 1'b1) fail("the output did not start at TX_START_LEVEL 0");
+    period_wait();
     release_one();
     releases_wait();
     repeat (OLD_WAIT + 40) @(negedge tx_clk);
@@ -3532,7 +3733,6 @@ module ctu_lane_tb;
 
   task automatic age_case(input int lead, input int shift);
     longint      grid_ps;
-    longint      step;
     longint      due_low;
     longint      due_high;
     real         limit;
@@ -3564,9 +3764,7 @@ module ctu_lane_tb;
     after = watch_cells[lead];
     if (old_cell.taken < 7 || after.taken < 7) return;
 
-    // T runs 16 sixteenths a ns, in steps of 14 and 15 a core cycle
-    step = (after.release_ps - old_cell.release_ps) * 16 / 1000;
-    due_slots(step - 2, step + 2, after.release_ps, due_low, due_high);
+    watch_due(lead, due_low, due_high);
     note($sformatf("%s: the cell after the outage left %0d slots after the old cell's block 0, due %0d to %0d",
                    what, 7 + after.fillers, due_low, due_high));
     if (old_cell.inner != 0 || after.inner != 0 || 7 + after.fillers < due_low || 7 + after.fillers > due_high)
@@ -4210,6 +4408,503 @@ module ctu_lane_tb;
   endtask
 
   // ==========================================================================
+  // Cells at chosen times
+  // ==========================================================================
+
+  // Beat 0 of a cell released at at_ps goes out at the first clk_core
+  // negedge from then; the cycle that it is in ends at the next rising edge
+  function automatic void timed_cell(longint at_ps, logic [5:0] seq_number);
+    release_t entry;
+    entry = '0;
+    entry.index = 32'(release_index);
+    entry.seq_number = seq_number;
+    entry.tag = 40'($urandom);
+    release_index += 7;
+    release_cell(entry, at_ps, 0);
+  endfunction
+
+  // Beat 0 on egr_data in core cycle at_cycle
+  function automatic longint cycle_ps(longint at_cycle);
+    return longint'((real'(at_cycle) - 0.5) * CORE_PERIOD * 1000.0);
+  endfunction
+
+  task automatic wait_until_ps(input longint at_ps);
+    while (now_ps() < at_ps) @(negedge clk_core);
+  endtask
+
+  // A load of the time of day, at the lane's tod_time: T is value from the
+  // cycle after the next rising edge of clk_core, with phase 0
+  function automatic void tod_apply(logic [39:0] value);
+    note($sformatf("T loaded from %h to %h, a step of %0d sixteenths", tod_now, value, longint'($signed(value - tod_now))));
+    tod_now = value;
+    tod_phase = 0;
+  endfunction
+
+  task automatic tod_set(input logic [39:0] value);
+    @(posedge clk_core);
+    #(0.1);
+    tod_apply(value);
+  endtask
+
+  // A load that moves T by delta sixteenths
+  task automatic tod_jump(input longint delta);
+    @(posedge clk_core);
+    #(0.1);
+    tod_apply(tod_now + 40'(delta));
+  endtask
+
+  // T moved by about delta sixteenths, to the next value from there whose
+  // low 15 bits are 8192, well inside a span of 2^15 sixteenths
+  function automatic logic [39:0] tod_after(longint delta);
+    logic [39:0] value;
+    value = tod_now + 40'(delta);
+    if (value[14:0] > 15'd8192) value = value + 40'd32768;
+    value[14:0] = 15'd8192;
+    return value;
+  endfunction
+
+  // Transmit reset of eight tx_clk cycles with TX_START_LEVEL written in it,
+  // without the wait for P
+  task automatic tx_reset_level(input int level);
+    @(negedge tx_clk);
+    tx_reset_assert();
+    reg_write(TX_START_LEVEL, 32'(level));
+    repeat (8) @(negedge tx_clk);
+    tx_reset_release();
+    watch_reset();
+  endtask
+
+  // Every block of the watched cells against the run's first block, within
+  // the spread of the releases about their grid points (far_points): the
+  // number of blocks off and the widest deviation, in ps
+  function automatic void latency_spread(output longint spread, output int off, output int first_off, output longint worst,
+                                         output longint low_latency, output longint high_latency);
+    longint deviation;
+    longint low;
+    longint high;
+    longint reference;
+    longint latency;
+    low = NEVER;
+    high = -NEVER;
+    foreach (watch_cells[i]) begin
+      deviation = watch_cells[i].release_ps - far_points[i];
+      if (deviation < low) low = deviation;
+      if (deviation > high) high = deviation;
+    end
+    spread = high - low;
+    reference = block_latency(0, 0);
+    off = 0;
+    first_off = -1;
+    worst = 0;
+    low_latency = NEVER;
+    high_latency = -NEVER;
+    foreach (watch_cells[i]) begin
+      if (watch_cells[i].taken < 7) continue;
+      for (int b = 0; b < 7; b++) begin
+        latency = block_latency(i, b);
+        if (latency < low_latency) low_latency = latency;
+        if (latency > high_latency) high_latency = latency;
+        latency = latency - reference;
+        if (latency < 0) latency = -latency;
+        if (latency > worst) worst = latency;
+        if (latency > spread + 20) begin
+          off++;
+          if (first_off < 0) first_off = i;
+        end
+      end
+    end
+  endfunction
+
+  // The watched cells of a run of cells on time: each left whole, with
+  // lost[i] fillers ahead of cell i and none inside it, every block within
+  // the spread of the releases of the first block's latency, and TX_OVERFLOWS,
+  // UNDERRUNS (from under_before) and GAP_CELLS as given. One line reports
+  // every miss, so that each run of a test shows its own.
+  task automatic ontime_judge(input string what, input int released, input int lost [$], input int gaps, input logic [31:0] under_after,
+                              input logic [31:0] under_before);
+    logic [31:0] value;
+    int          dropped;
+    int          first_dropped;
+    int          cut;
+    int          inner;
+    int          wrong;
+    int          first_wrong;
+    int          fillers;
+    int          overflows;
+    int          gap_rise;
+    int          off;
+    int          first_off;
+    longint      spread;
+    longint      worst;
+    longint      low_latency;
+    longint      high_latency;
+    string       misses;
+    reg_read(TX_OVERFLOWS, value);
+    overflows = int'(value) - watch_overflows;
+    watch_overflows = int'(value);
+    reg_read(GAP_CELLS, value);
+    gap_rise = int'(value) - watch_gaps;
+    watch_gaps = int'(value);
+    reg_write(STATUS, 32'h0000_001F);
+    if (watch_cells.size() != released || watch_cells.size() == 0 || watch_cells[0].taken < 7) begin
+      fail($sformatf("%s: %0d cells released, %0d seen on egr_data, the first taken %0d blocks; TX_OVERFLOWS rose by %0d",
+                     what, released, watch_cells.size(), (watch_cells.size() > 0) ? watch_cells[0].taken : 0, overflows));
+      return;
+    end
+    dropped = 0;
+    first_dropped = -1;
+    cut = 0;
+    inner = 0;
+    wrong = 0;
+    first_wrong = -1;
+    fillers = 0;
+    foreach (watch_cells[i]) begin
+      if (watch_cells[i].taken == 0) begin
+        dropped++;
+        if (first_dropped < 0) first_dropped = i;
+        continue;
+      end
+      if (watch_cells[i].taken < 7) cut++;
+      inner += watch_cells[i].inner;
+      fillers += watch_cells[i].fillers + watch_cells[i].inner;
+      if (watch_cells[i].fillers != lost[i]) begin
+        wrong++;
+        if (first_wrong < 0) first_wrong = i;
+      end
+    end
+    latency_spread(spread, off, first_off, worst, low_latency, high_latency);
+    note($sformatf("%s: %0d cells, release to pcs_tx %0.3f ns at the start and %0.3f to %0.3f ns in all, releases spread over %0.3f ns, blocks off the start by up to %0.3f ns; %0d fillers among the cells, TX_OVERFLOWS up by %0d, UNDERRUNS up by %0d, GAP_CELLS up by %0d",
+                   what, watch_cells.size(), real'(block_latency(0, 0)) / 1000.0, real'(low_latency) / 1000.0, real'(high_latency) / 1000.0,
+                   real'(spread) / 1000.0, real'(worst) / 1000.0, fillers, overflows, int'(under_after - under_before), gap_rise));
+    misses = "";
+    if (dropped > 0)
+      misses = {misses, $sformatf("; %0d cells dropped, the first with sequence %0d", dropped, watch_cells[first_dropped].seq_number)};
+    if (cut > 0) misses = {misses, $sformatf("; %0d cells cut short", cut)};
+    if (inner > 0) misses = {misses, $sformatf("; %0d fillers inside cells", inner)};
+    if (wrong > 0)
+      misses = {misses, $sformatf("; %0d cells with other fillers ahead than the blocks lost, the first, sequence %0d (cell %0d), after %0d fillers for %0d blocks, %0.3f ns after the cell before on egr_data",
+                                  wrong, watch_cells[first_wrong].seq_number, first_wrong, watch_cells[first_wrong].fillers, lost[first_wrong],
+                                  (first_wrong > 0) ? real'(watch_cells[first_wrong].release_ps - watch_cells[first_wrong - 1].release_ps) / 1000.0 : 0.0)};
+    if (off > 0)
+      misses = {misses, $sformatf("; %0d blocks off the start's latency of %0.3f ns by more than the %0.3f ns spread, up to %0.3f ns, the first in cell %0d (sequence %0d), block 0 at %0.3f ns",
+                                  off, real'(block_latency(0, 0)) / 1000.0, real'(spread) / 1000.0, real'(worst) / 1000.0,
+                                  first_off, watch_cells[first_off].seq_number, real'(block_latency(first_off, 0)) / 1000.0)};
+    if (overflows != 0) misses = {misses, $sformatf("; TX_OVERFLOWS rose by %0d", overflows)};
+    if (under_after != under_before) misses = {misses, $sformatf("; UNDERRUNS rose by %0d while cells came", int'(under_after - under_before))};
+    if (gap_rise != gaps) misses = {misses, $sformatf("; GAP_CELLS rose by %0d, expected %0d", gap_rise, gaps)};
+    if (misses != "") fail({what, ":", misses.substr(1, misses.len() - 1)});
+  endtask
+
+  // ==========================================================================
+  // Test: ontime_spread and ontime_losses
+  // ==========================================================================
+
+  // Beat 0 of grid cell k is on egr_data in core cycle floor(c0 + 7 k P /
+  // core period) + r(k), with r(k) from 0 to 2 at random, so that the
+  // releases scatter over three core cycles about a grid on tx_clk at
+  // 212.5 MHz (7 P is 37.06 core cycles). TX_START_LEVEL 16 is written in a
+  // transmit reset, and the cells come once the lane knows P. With losses,
+  // the far end loses one cell after 12 to 16 cells and then after every 6
+  // to 12 cells: its slot passes empty and its sequence number is skipped.
+  // Every block keeps the latency of the run's start within the spread of
+  // the releases, with no gap filler but seven for each cell lost, and
+  // neither an underrun nor an overflow while the cells come.
+  localparam int ONTIME_CELLS    = 1500;
+  localparam int ONTIME_TRIALS   = 4;
+  localparam int ONTIME_LOSSES   = 60;
+  localparam int LOSSES_TRIALS   = 3;
+
+  task automatic ontime_trial(input string what, input int cells, input int losses);
+    real         c0;
+    real         ratio;
+    real         point;
+    longint      at_cycle;
+    int          next_loss;
+    int          lost_count;
+    int          missing;
+    int          released;
+    int          lost [$];
+    logic [31:0] under_before;
+    logic [31:0] under_after;
+    tx_restart(16);
+    reg_read(UNDERRUNS, under_before);
+    far_points.delete();
+    ratio = 7.0 * tx_period / CORE_PERIOD;
+    c0 = real'(cycle + 60) + random_spread();
+    next_loss = (losses > 0) ? $urandom_range(12, 16) : -1;
+    lost_count = 0;
+    missing = 0;
+    released = 0;
+    for (int k = 0; (losses == 0) ? (k < cells) : (lost_count < losses || k < next_loss + 12); k++) begin
+      point = c0 + ratio * real'(k);
+      if (k == next_loss && lost_count < losses) begin
+        lost_count++;
+        missing += 7;
+        next_loss += 1 + $urandom_range(6, 12);
+        continue;
+      end
+      at_cycle = longint'($floor(point)) + longint'($urandom_range(0, 2));
+      timed_cell(cycle_ps(at_cycle), 6'(k));
+      far_points.push_back(longint'((point + 0.5) * CORE_PERIOD * 1000.0));
+      lost.push_back(missing);
+      missing = 0;
+      released++;
+    end
+    releases_wait();
+    reg_read(UNDERRUNS, under_after);
+    grid_settle();
+    ontime_judge(what, released, lost, lost_count, under_after, under_before);
+  endtask
+
+  task automatic test_ontime_spread();
+    tx_untracked = 1'b1;
+    watch_on = 1'b1;
+    for (int t = 1; t <= ONTIME_TRIALS; t++)
+      ontime_trial($sformatf("%0d cells on time, releases over three core cycles, trial %0d", ONTIME_CELLS, t), ONTIME_CELLS, 0);
+  endtask
+
+  task automatic test_ontime_losses();
+    tx_untracked = 1'b1;
+    watch_on = 1'b1;
+    for (int t = 1; t <= LOSSES_TRIALS; t++)
+      ontime_trial($sformatf("%0d cells lost at the far end among cells on time, trial %0d", ONTIME_LOSSES, t), 0, ONTIME_LOSSES);
+  endtask
+
+  // ==========================================================================
+  // Test: rate_change
+  // ==========================================================================
+
+  // Cells on time with both lane clocks at 212.5 MHz, then at 153.6 MHz,
+  // and back and forth: each change is made in a transmit and receive reset
+  // of at least 100 core cycles, with TX_START_LEVEL 16 written in it. The
+  // cells come right after each reset, so the first ones have a step of 0,
+  // until the lane has measured the new period. No cell is dropped and the
+  // latency of each run stays within the spread of its releases.
+  localparam int  RATE_RUNS               = 5;
+  localparam real RATE_PERIODS [RATE_RUNS] = '{1000.0 / 212.5, 1000.0 / 153.6, 1000.0 / 212.5, 1000.0 / 153.6, 1000.0 / 212.5};
+  localparam int  RATE_CELLS [RATE_RUNS]   = '{800, 400, 400, 400, 400};
+
+  task automatic rate_run(input int run);
+    int          lost [$];
+    logic [31:0] under_before;
+    logic [31:0] under_after;
+    string       what;
+    what = $sformatf("%0d cells at %0.1f MHz, run %0d", RATE_CELLS[run], 1000.0 / RATE_PERIODS[run], run + 1);
+    if (run == 0) begin
+      tx_restart(16);
+    end else begin
+      @(negedge tx_clk);
+      tx_reset_assert();
+      rx_rst_n = 1'b0;
+      tx_period = RATE_PERIODS[run];
+      rx_period = RATE_PERIODS[run];
+      reg_write(TX_START_LEVEL, 32'd16);
+      cycles(100);
+      @(negedge tx_clk);
+      tx_reset_release();
+      @(negedge rx_clk);
+      rx_rst_n = 1'b1;
+      watch_reset();
+    end
+    reg_read(UNDERRUNS, under_before);
+    far_grid_start();
+    for (int c = 0; c < RATE_CELLS[run]; c++) begin
+      far_cell(c, 6'(c), random_spread());
+      lost.push_back(0);
+    end
+    releases_wait();
+    reg_read(UNDERRUNS, under_after);
+    grid_settle();
+    ontime_judge(what, RATE_CELLS[run], lost, 0, under_after, under_before);
+  endtask
+
+  task automatic test_rate_change();
+    tx_untracked = 1'b1;
+    watch_on = 1'b1;
+    rx_period = RATE_PERIODS[0];
+    for (int run = 0; run < RATE_RUNS; run++) rate_run(run);
+  endtask
+
+  // ==========================================================================
+  // Test: period_after_reset
+  // ==========================================================================
+
+  // Where a cell's release step is known, a cell ten blocks after the one
+  // before it on egr_data, while that one's block 0 waits at the start,
+  // leaves on slot 10 after it, behind three gap fillers. A step of 0 holds
+  // nothing, so it follows that one's block 6 at once. Each case checks the
+  // fillers ahead of the given cells of the run.
+  task automatic period_judge(input string what, input int index, input int expected);
+    if (watch_cells.size() <= index || watch_cells[index].taken < 7 || watch_cells[index - 1].taken < 7) begin
+      fail($sformatf("%s: %0d cells seen on egr_data, cell %0d and the one before did not both leave whole", what, watch_cells.size(), index));
+      return;
+    end
+    note($sformatf("%s: %0d fillers ahead of cell %0d, %0.3f ns after the cell before on egr_data, %0d expected",
+                   what, watch_cells[index].fillers, index,
+                   real'(watch_cells[index].release_ps - watch_cells[index - 1].release_ps) / 1000.0, expected));
+    if (watch_cells[index].fillers != expected || watch_cells[index].inner != 0 || watch_cells[index - 1].inner != 0)
+      fail($sformatf("%s: %0d fillers ahead of cell %0d and %0d inside it, %0d ahead expected and none inside",
+                     what, watch_cells[index].fillers, index, watch_cells[index].inner, expected));
+  endtask
+
+  task automatic test_period_after_reset();
+    localparam longint LOAD_STEP = 20000;
+    longint first_ps;
+    longint p_ps;
+    logic [31:0] value;
+    string  what;
+    tx_untracked = 1'b1;
+    watch_on = 1'b1;
+    p_ps = longint'(tx_period * 1000.0);
+
+    // The cases begin long after the core reset before the test, so that
+    // only the transmit resets leave P unknown
+    wait_until_ps(core_rise_ps + 200 * p_ps);
+
+    // Two cells accepted before the lane knows P after a transmit reset, the
+    // second ten blocks after the first, wait at level 63 until P is known.
+    // At level 16 the output starts on the first one's block 0, and the
+    // second one's step of 0 holds nothing.
+    what = "cells accepted before P is known after a transmit reset";
+    tx_reset_level(63);
+    first_ps = tx_rise_ps + 30000;
+    timed_cell(first_ps, 6'd0);
+    timed_cell(first_ps + 10 * p_ps, 6'd1);
+    releases_wait();
+    if (period_age(now_ps()) >= PERIOD_UNKNOWN) fail($sformatf("%s: the second cell came %0d tx_clk cycles after the reset", what, period_age(now_ps())));
+    wait_until_ps(tx_rise_ps + (period_output_age() + 10) * p_ps);
+    reg_write(TX_START_LEVEL, 32'd16);
+    grid_settle();
+    period_judge(what, 1, 0);
+
+    // The first cell accepted once the lane knows P again has a step of 0,
+    // however long after the cell before it, and the next one's step holds
+    // it
+    what = "first cell accepted after P was unknown";
+    tx_reset_level(63);
+    timed_cell(tx_rise_ps + 30000, 6'd0);
+    first_ps = tx_rise_ps + (period_output_age() + 5) * p_ps;
+    timed_cell(first_ps, 6'd1);
+    releases_wait();
+    reg_write(TX_START_LEVEL, 32'd16);
+    timed_cell(first_ps + 10 * p_ps, 6'd2);
+    grid_settle();
+    period_judge(what, 1, 0);
+    period_judge(what, 2, 3);
+
+    // P is known within 80 tx_clk cycles after tx_rst_n rises: a cell that
+    // comes then sets the step of the next one
+    what = "cells from 80 tx_clk cycles after a transmit reset";
+    tx_reset_level(16);
+    first_ps = tx_rise_ps + PERIOD_KNOWN_TX * p_ps + 1000;
+    timed_cell(first_ps, 6'd0);
+    timed_cell(first_ps + 10 * p_ps, 6'd1);
+    grid_settle();
+    period_judge(what, 1, 3);
+
+    // A load of T by about 1.25 us in the first measure after a transmit
+    // reset changes no measure, and a load between two cells moves the
+    // later one's step by its own step: a cell 14 blocks after the one
+    // before it, with T moved back by four blocks between them, leaves on
+    // slot 10. The first load puts T well inside a span of 2^15 sixteenths,
+    // which the cells then keep to (test step_load_wrap crosses a multiple)
+    what = "load of T in the first measure after a transmit reset";
+    tx_reset_level(16);
+    wait_until_ps(tx_rise_ps + 40 * p_ps);
+    tod_set(tod_after(LOAD_STEP));
+    first_ps = tx_rise_ps + 85 * p_ps;
+    timed_cell(first_ps, 6'd0);
+    timed_cell(first_ps + 10 * p_ps, 6'd1);
+    wait_until_ps(first_ps + 17 * p_ps);
+    tod_jump(-longint'($floor(4.0 * tx_period * 16.0)));
+    timed_cell(first_ps + 24 * p_ps, 6'd2);
+    grid_settle();
+    period_judge(what, 1, 3);
+    period_judge({what, ", load between cells 1 and 2"}, 2, 3);
+    reg_read(TX_OVERFLOWS, value);
+    if (value != 0) fail($sformatf("TX_OVERFLOWS reads %0d", value));
+
+    // The same after a core reset, which the measure also starts from: P is
+    // known 85 cycles after it and a cell ten blocks after the first one is
+    // held to its step
+    what = "load of T in the first measure after a core reset";
+    core_reset(90);
+    watch_reset();
+    wait_until_ps(core_rise_ps + 30 * p_ps);
+    tod_jump(LOAD_STEP);
+    first_ps = core_rise_ps + 85 * p_ps;
+    timed_cell(first_ps, 6'd0);
+    timed_cell(first_ps + 10 * p_ps, 6'd1);
+    grid_settle();
+    period_judge(what, 1, 3);
+    reg_read(TX_OVERFLOWS, value);
+    if (value != 0) fail($sformatf("TX_OVERFLOWS reads %0d", value));
+  endtask
+
+  // ==========================================================================
+  // Test: step_load_wrap
+  // ==========================================================================
+
+  // Loads of T between two cells, against the step rule of section 6.1.
+  // Cells 0 and 1 come ten blocks apart once the lane knows P, and cell 2
+  // 14 blocks after cell 1, with a load between them. In the first case T
+  // passes a multiple of 2^15 sixteenths seven blocks after cell 1, and a
+  // block later the load moves it back by four blocks, below the multiple
+  // again. Bit 15 of T has then changed twice between the cells, so cell
+  // 2's step is long and it is held as at a start, for 14 slots at level
+  // 16. In the second case the load moves T back by 2.5 us, and cell 2's
+  // step is its 14 blocks less 40,000 sixteenths, modulo 2^16: 26,590
+  // sixteenths at 212.5 MHz, 353 slots after cell 1's block 0.
+  task automatic test_step_load_wrap();
+    longint      first_ps;
+    longint      p_ps;
+    longint      p16;
+    logic [39:0] value;
+    string       what;
+    tx_untracked = 1'b1;
+    watch_on = 1'b1;
+    p_ps = longint'(tx_period * 1000.0);
+    p16 = longint'($floor(tx_period * 16.0));
+    wait_until_ps(core_rise_ps + 200 * p_ps);
+    what = "load of T back across a multiple of 2^15 sixteenths between two cells";
+    tx_reset_level(16);
+    first_ps = tx_rise_ps + 90 * p_ps;
+    wait_until_ps(first_ps - 5 * p_ps);
+
+    // T at cell 1, ten blocks after cell 0, seven blocks short of a
+    // multiple of 2^15
+    @(posedge clk_core);
+    #(0.1);
+    value = tod_now + 40'(32768);
+    value[14:0] = 15'd0;
+    tod_apply(value - 40'((first_ps + 10 * p_ps - now_ps()) * 16 / 1000) - 40'(7 * p16));
+    timed_cell(first_ps, 6'd0);
+    timed_cell(first_ps + 10 * p_ps, 6'd1);
+    wait_until_ps(first_ps + 18 * p_ps);
+    tod_jump(-4 * p16);
+    timed_cell(first_ps + 24 * p_ps, 6'd2);
+    grid_settle();
+    period_judge(what, 1, 3);
+    period_judge({what, ", the load between cells 1 and 2"}, 2, 14);
+
+    what = "load of T back by 2.5 us between two cells";
+    tx_reset_level(16);
+    first_ps = tx_rise_ps + 90 * p_ps;
+    wait_until_ps(first_ps - 5 * p_ps);
+    tod_set(tod_after(0));
+    timed_cell(first_ps, 6'd0);
+    timed_cell(first_ps + 10 * p_ps, 6'd1);
+    wait_until_ps(first_ps + 18 * p_ps);
+    tod_jump(-40000);
+    timed_cell(first_ps + 24 * p_ps, 6'd2);
+    grid_settle();
+    wait_ns(2000.0);
+    period_judge(what, 1, 3);
+    period_judge({what, ", the load between cells 1 and 2"}, 2,
+                 int'($floor(real'(longint'($floor(14.0 * tx_period * 16.0)) - 40000 + 65536) / (16.0 * tx_period) + 0.5)) - 7);
+  endtask
+
+  // ==========================================================================
   // Test: start_crossing
   // ==========================================================================
 
@@ -4319,7 +5014,8 @@ module ctu_lane_tb;
   // tx_clk runs at the far end's rate in the tests that build a far-end grid
   function automatic bit far_grid_test(string name);
     return name == "loss_walk" || name == "pause_walk" || name == "pause_bound" || name == "stall_overflow" ||
-           name == "short_pauses" || name == "drop_loss";
+           name == "short_pauses" || name == "drop_loss" || name == "ontime_spread" || name == "ontime_losses" ||
+           name == "rate_change" || name == "period_after_reset" || name == "step_load_wrap";
   endfunction
 
   initial begin
@@ -4353,6 +5049,11 @@ module ctu_lane_tb;
         "loss_walk", "pause_walk", "pause_bound":         watchdog_ns += 30000.0;
         "short_pauses":                                   watchdog_ns += 30000.0;
         "drop_loss":                                      watchdog_ns += 60000.0;
+        "ontime_spread":                                  watchdog_ns += 250000.0;
+        "ontime_losses":                                  watchdog_ns += 80000.0;
+        "rate_change":                                    watchdog_ns += 130000.0;
+        "period_after_reset":                             watchdog_ns += 20000.0;
+        "step_load_wrap":                                 watchdog_ns += 10000.0;
         default: begin
           $display("BENCH FAIL unknown test %s", tests[i]);
           $finish;
@@ -4396,12 +5097,17 @@ module ctu_lane_tb;
         "stall_overflow": test_stall_overflow();
         "short_pauses":   test_short_pauses();
         "drop_loss":      test_drop_loss();
+        "ontime_spread":  test_ontime_spread();
+        "ontime_losses":  test_ontime_losses();
+        "rate_change":    test_rate_change();
+        "period_after_reset": test_period_after_reset();
+        "step_load_wrap": test_step_load_wrap();
         default: ;
       endcase
     end
     cycles(50);
-    note($sformatf("%0d data cells, %0d probe requests, %0d probe responses, %0d blocks out, %0d fillers",
-                   cells_matched, requests_seen, responses_seen, tx_data_blocks, tx_fillers));
+    note($sformatf("%0d data cells, %0d probe requests, %0d probe responses, %0d blocks out, %0d fillers; block 0 surely held in %0d slots and surely not held %0d times",
+                   cells_matched, requests_seen, responses_seen, tx_data_blocks, tx_fillers, holds_sure, frees_sure));
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %s: %0d errors", run_name, error_count);
     $finish;

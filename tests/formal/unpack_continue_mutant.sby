@@ -10,7 +10,7 @@
 # the registers and the lane's ports see no difference. The free task drops
 # the rule that released cells arrive whole and must fail. The reach task
 # shows a whole cell and a cell cut by the core reset. The script checks that
-# the mutated cell is the one of line 127 before it changes it.
+# the mutated cell is the one of line 138 before it changes it.
 
 [tasks]
 prove
@@ -34,9 +34,9 @@ reach: smtbmc yices
 read_slang ctu_clock_gate.sv lane_tx_unpack.sv unpack_continue_mutant.sv --top unpack_continue_mutant --keep-hierarchy
 hierarchy -top unpack_continue_mutant
 proc
-select -assert-count 1 lane_tx_unpack$unpack_continue_mutant.u_mutant/$51 lane_tx_unpack$unpack_continue_mutant.u_mutant/a:src=*:127.26-127.60 %i
-select -assert-count 1 lane_tx_unpack$unpack_continue_mutant.u_mutant/$50 lane_tx_unpack$unpack_continue_mutant.u_mutant/a:src=*:127.26-127.49 %i
-mutate -mode const1 -module lane_tx_unpack$unpack_continue_mutant.u_mutant -cell $51 -port A -portbit 0
+select -assert-count 1 lane_tx_unpack$unpack_continue_mutant.u_mutant/$58 lane_tx_unpack$unpack_continue_mutant.u_mutant/a:src=*:138.26-138.60 %i
+select -assert-count 1 lane_tx_unpack$unpack_continue_mutant.u_mutant/$57 lane_tx_unpack$unpack_continue_mutant.u_mutant/a:src=*:138.26-138.49 %i
+mutate -mode const1 -module lane_tx_unpack$unpack_continue_mutant.u_mutant -cell $58 -port A -portbit 0
 flatten
 ~free: connect -set cells_free 1'b0
 free: connect -set cells_free 1'b1
