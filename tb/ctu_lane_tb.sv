@@ -4747,6 +4747,26 @@ module ctu_lane_tb;
                      what, watch_cells[index].fillers, index, watch_cells[index].inner, expected));
   endtask
 
+  // Cell 0 comes 30 cycles after the last reset, inside the lane's first
+  // measure of P, and cell 1 once the lane knows P again. Both have a step
+  // of 0. Level 63 keeps the output stopped until it knows P, and level 16
+  // then starts it on cell 0, which cell 1 follows at once.
+  task automatic early_measure_case(input string what);
+    longint origin_ps;
+    longint p_ps;
+    p_ps = longint'(tx_period * 1000.0);
+    origin_ps = period_from_tx() ? tx_rise_ps : core_rise_ps;
+    watch_reset();
+    reg_write(TX_START_LEVEL, 32'd63);
+    timed_cell(origin_ps + 30 * p_ps, 6'd0);
+    timed_cell(origin_ps + (period_known_age() + 5) * p_ps, 6'd1);
+    releases_wait();
+    wait_until_ps(origin_ps + (period_output_age() + 10) * p_ps);
+    reg_write(TX_START_LEVEL, 32'd16);
+    grid_settle();
+    period_judge(what, 1, 0);
+  endtask
+
   task automatic test_period_after_reset();
     localparam longint LOAD_STEP = 20000;
     longint first_ps;
@@ -4839,6 +4859,20 @@ module ctu_lane_tb;
     period_judge(what, 1, 3);
     reg_read(TX_OVERFLOWS, value);
     if (value != 0) fail($sformatf("TX_OVERFLOWS reads %0d", value));
+
+    // A second reset 20 cycles after the first one ends, inside the lane's
+    // first measure of P
+    what = "cells in the first measure after a second core reset";
+    core_reset(90);
+    wait_until_ps(core_rise_ps + 20 * p_ps);
+    core_reset(90);
+    early_measure_case(what);
+
+    what = "cells in the first measure after a transmit reset that follows a core reset";
+    core_reset(90);
+    wait_until_ps(core_rise_ps + 20 * p_ps);
+    tx_reset_level(63);
+    early_measure_case(what);
   endtask
 
   // ==========================================================================
@@ -4902,6 +4936,100 @@ module ctu_lane_tb;
     period_judge(what, 1, 3);
     period_judge({what, ", the load between cells 1 and 2"}, 2,
                  int'($floor(real'(longint'($floor(14.0 * tx_period * 16.0)) - 40000 + 65536) / (16.0 * tx_period) + 0.5)) - 7);
+  endtask
+
+  // ==========================================================================
+  // Test: long_step_lag
+  // ==========================================================================
+
+  // T of the core cycle that lies ahead cycles after the one in progress,
+  // seen from a clk_core negedge
+  function automatic logic [39:0] tod_ahead(int ahead);
+    logic [39:0] value;
+    value = tod_now;
+    for (int k = 0; k < ahead; k++) value = tod_step(value, (tod_phase + k) % 9);
+    return value;
+  endfunction
+
+  // Beat 0 of a cell in the core cycle in which T - from is nearest to step,
+  // or the last one at or below it, returning that T. The cell goes out two
+  // or three cycles after the negedge on which it is placed, so that the
+  // release driver takes it in exactly that cycle.
+  task automatic tod_cell(input logic [39:0] from, input longint step, input bit at_most, input logic [5:0] seq_number,
+                          output logic [39:0] at_tod);
+    longint early;
+    longint late;
+    int     ahead;
+    @(negedge clk_core);
+    early = longint'($signed(tod_ahead(2) - from));
+    if (early > step) fail($sformatf("a cell due %0d sixteenths after T = %h comes %0d after it", step, from, early));
+    late = longint'($signed(tod_ahead(3) - from));
+    while (late <= step) begin
+      @(negedge clk_core);
+      early = longint'($signed(tod_ahead(2) - from));
+      late = longint'($signed(tod_ahead(3) - from));
+    end
+    ahead = (at_most || step - early <= late - step) ? 2 : 3;
+    at_tod = tod_ahead(ahead);
+    timed_cell(cycle_ps(cycle + ahead), seq_number);
+  endtask
+
+  // Slot after the last block 0 on which block 0 with step s leaves, seven
+  // at least, and its lag, from the last lag a, in sixteenths. A step
+  // within a tenth of a period of a slot boundary fails the case, because
+  // the lane's error of P could then move the block 0.
+  function automatic int step_slot(string what, real s, real p, inout real a);
+    real place;
+    int  slot;
+    place = (s + a) / p - 0.5;
+    if (place > 6.0 && (place - $floor(place) < 0.1 || $ceil(place) - place < 0.1))
+      fail($sformatf("%s: a step of %0.1f sixteenths after a lag of %0.1f lies %0.2f periods past the last block 0", what, s, a, place));
+    slot = (place > 7.0) ? int'($ceil(place)) : 7;
+    if ((real'(slot) + 0.5) * p - s - a >= p) a = -p / 8.0;
+    else a = 15.0 / 16.0 * (s + a - real'(slot) * p);
+    return slot;
+  endfunction
+
+  // A far-end outage gives cell 1 a long step of just under 2^16 sixteenths
+  // after cell 0. Its block 0 is held as at a start, and the reference
+  // restarts on it with a lag of -P/8. The low 15 bits of that step lie
+  // within a period below the time since cell 0, so a reference that went on
+  // from them would take a lag of P/4 or more. Cells 2 and 3 follow 7.4 and
+  // 7.55 blocks apart, where the two lags place each of them a slot apart.
+  // After the restart, cell 2 leaves behind no filler and cell 3 behind one.
+  task automatic test_long_step_lag();
+    longint      p_ps;
+    real         p;
+    real         lag;
+    longint      steps [4];
+    logic [39:0] times [4];
+    int          fillers [4];
+    string       what;
+    tx_untracked = 1'b1;
+    watch_on = 1'b1;
+    p_ps = longint'(tx_period * 1000.0);
+    p = tx_period * 16.0;
+    what = "cells after a long step with its low 15 bits near the slots since the cell before";
+    tx_reset_level(16);
+    wait_until_ps(tx_rise_ps + (period_output_age() + 5) * p_ps);
+
+    @(negedge clk_core);
+    times[0] = tod_ahead(2);
+    timed_cell(cycle_ps(cycle + 2), 6'd0);
+    tod_cell(times[0], 65535, 1'b1, 6'd1, times[1]);
+    tod_cell(times[1], longint'(7.4 * p), 1'b0, 6'd2, times[2]);
+    tod_cell(times[2], longint'(7.55 * p), 1'b0, 6'd3, times[3]);
+    grid_settle();
+    for (int i = 1; i < 4; i++) steps[i] = longint'($signed(times[i] - times[i - 1]));
+    if (steps[1] < 65536 - longint'(p) || steps[1] >= 65536)
+      fail($sformatf("%s: cell 1 has a step of %0d sixteenths, not within a period below 2^16", what, steps[1]));
+
+    // Cell 1 restarts the reference
+    lag = -p / 8.0;
+    for (int i = 2; i < 4; i++) fillers[i] = step_slot(what, real'(steps[i]), p, lag) - 7;
+    note($sformatf("%s: steps of %0d, %0d and %0d sixteenths", what, steps[1], steps[2], steps[3]));
+    period_judge(what, 2, fillers[2]);
+    period_judge(what, 3, fillers[3]);
   endtask
 
   // ==========================================================================
@@ -5015,7 +5143,7 @@ module ctu_lane_tb;
   function automatic bit far_grid_test(string name);
     return name == "loss_walk" || name == "pause_walk" || name == "pause_bound" || name == "stall_overflow" ||
            name == "short_pauses" || name == "drop_loss" || name == "ontime_spread" || name == "ontime_losses" ||
-           name == "rate_change" || name == "period_after_reset" || name == "step_load_wrap";
+           name == "rate_change" || name == "period_after_reset" || name == "step_load_wrap" || name == "long_step_lag";
   endfunction
 
   initial begin
@@ -5054,6 +5182,7 @@ module ctu_lane_tb;
         "rate_change":                                    watchdog_ns += 130000.0;
         "period_after_reset":                             watchdog_ns += 20000.0;
         "step_load_wrap":                                 watchdog_ns += 10000.0;
+        "long_step_lag":                                  watchdog_ns += 10000.0;
         default: begin
           $display("BENCH FAIL unknown test %s", tests[i]);
           $finish;
@@ -5102,6 +5231,7 @@ module ctu_lane_tb;
         "rate_change":    test_rate_change();
         "period_after_reset": test_period_after_reset();
         "step_load_wrap": test_step_load_wrap();
+        "long_step_lag":  test_long_step_lag();
         default: ;
       endcase
     end

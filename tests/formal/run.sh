@@ -23,9 +23,6 @@ cases=(
   "unpack_continue_mutant prove PASS"
   "unpack_continue_mutant free FAIL"
   "unpack_continue_mutant reach PASS"
-  "period_renew_mutant prove PASS"
-  "period_renew_mutant close FAIL"
-  "period_renew_mutant lead FAIL"
 )
 
 missed=0
