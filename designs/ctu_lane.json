@@ -73,7 +73,7 @@
       "+test=far_restart,stall_age",
       "+test=loss_walk,pause_bound,stall_overflow,pause_walk,short_pauses,drop_loss",
       "+test=ontime_spread",
-      "+test=ontime_losses,period_after_reset,step_load_wrap,long_step_lag",
+      "+test=ontime_losses,period_after_reset,step_load_wrap,long_step_lag,stale_period",
       "+test=rate_change"
     ]
   },

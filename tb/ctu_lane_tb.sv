@@ -5033,6 +5033,130 @@ module ctu_lane_tb;
   endtask
 
   // ==========================================================================
+  // Test: stale_period
+  // ==========================================================================
+
+  // After a transmit reset the lane's first measure of P ends on tx_clk edge
+  // PERIOD_MARK_TX, counted from 0 at the first rising edge with tx_rst_n at
+  // 1. The core side knows P from the third clk_core rising edge after that
+  // one, and the output from tx_clk edge PERIOD_TAKEN_TX. A block 0 loaded on
+  // that edge still leaves as if P were unknown.
+  localparam int PERIOD_MARK_TX  = 74;
+  localparam int PERIOD_TAKEN_TX = 77;
+
+  // Transmit reset at start level 0, held for eight tx_clk cycles or up to
+  // three more, until edge PERIOD_MARK_TX falls in the middle of a clk_core
+  // cycle. The first clk_core rising edge after it then samples the end of
+  // the measure for certain, and begins core cycle mark_cycle.
+  task automatic tx_reset_mark(output longint mark_cycle);
+    longint from;
+    real    place;
+    @(negedge tx_clk);
+    tx_reset_assert();
+    from = tx_cycle;
+    reg_write(TX_START_LEVEL, 32'd0);
+    forever begin
+      @(negedge tx_clk);
+      place = (real'(now_ps()) + (real'(PERIOD_MARK_TX) + 0.5) * tx_period * 1000.0) / (CORE_PERIOD * 1000.0) + 0.5;
+      if (tx_cycle - from >= 8 && place - $floor(place) >= 0.3 && place - $floor(place) <= 0.7) break;
+    end
+    tx_reset_release();
+    watch_reset();
+    mark_cycle = longint'($floor(place)) + 1;
+  endtask
+
+  // Cell W in the first core cycle whose acceptance sees P known, and cell X
+  // six cycles later, with T moved forward between them so that X's step is
+  // about ten blocks while X is readable as soon as W has left. With lead, a
+  // cell comes six cycles ahead of W and keeps W's block 0 in the FIFO until
+  // the output knows P.
+  task automatic stale_cells(input longint mark_cycle, input bit lead, output longint w_cycle, output longint step);
+    longint x_cycle;
+    w_cycle = mark_cycle + 1;
+    x_cycle = w_cycle + 6;
+    if (lead) timed_cell(cycle_ps(w_cycle - 6), 6'd0);
+    timed_cell(cycle_ps(w_cycle), 6'(lead));
+    while (cycle < w_cycle + 2) @(negedge clk_core);
+    tod_jump(longint'(10.0 * tx_period * 16.0 - 6.0 * 128.0 / 9.0));
+    timed_cell(cycle_ps(x_cycle), 6'(lead) + 6'd1);
+    grid_settle();
+    step = longint'($signed(tod_at[x_cycle % RING] - tod_at[w_cycle % RING]));
+  endtask
+
+  // W's block 0 restarts the reference, so X's step would hold it to slot
+  // n after W's block 0 where the output knew P as that block 0 left. W must
+  // go out in its own core cycle, and its block 0 leave on the edge after
+  // PERIOD_TAKEN_TX without lead and later with it.
+  task automatic stale_judge(input string what, input bit lead, input longint w_cycle, input longint step);
+    real p;
+    real lag;
+    real taken_ps;
+    real age;
+    int  w;
+    int  held;
+    p = tx_period * 16.0;
+    lag = -p / 8.0;
+    held = step_slot(what, real'(step), p, lag) - 7;
+    if (held <= 0) fail($sformatf("%s: a step of %0d sixteenths would hold nothing", what, step));
+    w = lead ? 1 : 0;
+    if (watch_cells.size() < w + 2 || watch_cells[w].taken == 0) begin
+      fail($sformatf("%s: %0d cells seen on egr_data, cell %0d never left", what, watch_cells.size(), w));
+      return;
+    end
+    if (watch_cells[w].release_ps < cycle_ps(w_cycle + 1) - 100 || watch_cells[w].release_ps > cycle_ps(w_cycle + 1) + 100)
+      fail($sformatf("%s: cell %0d was on egr_data at %0.3f ns, not in core cycle %0d", what, w,
+                     real'(watch_cells[w].release_ps) / 1000.0, w_cycle));
+    taken_ps = real'(tx_rise_ps) + (real'(PERIOD_TAKEN_TX) + 1.5) * tx_period * 1000.0;
+    age = (real'(watch_cells[w].leave_ps) - real'(tx_rise_ps)) / (tx_period * 1000.0);
+    note($sformatf("%s: block 0 of cell %0d taken %0.2f tx_clk cycles after tx_rst_n rose, step of cell %0d %0d sixteenths",
+                   what, w, age, w + 1, step));
+    if (!lead && real'(watch_cells[w].leave_ps) > taken_ps + 0.25 * tx_period * 1000.0)
+      fail($sformatf("%s: block 0 of cell %0d left %0.2f tx_clk cycles after tx_rst_n rose, after the output knew P", what, w, age));
+    if (lead && real'(watch_cells[w].leave_ps) < taken_ps + 0.75 * tx_period * 1000.0)
+      fail($sformatf("%s: block 0 of cell %0d left %0.2f tx_clk cycles after tx_rst_n rose, before the output knew P", what, w, age));
+    period_judge(what, w + 1, lead ? held : 0);
+  endtask
+
+  // P kept over a transmit reset. The lane passes each new P to the
+  // transmit side by a toggle, which flips at the measures over 64, 128 and
+  // 256 cycles after every reset. The first two resets come between the
+  // second and third measures since the reset before, with the toggle at 0,
+  // and the third one after the third measure, with the toggle at 1. A
+  // block 0 that leaves before the output has P from a measure since the
+  // reset lets the next step hold nothing. In the second case a lead cell
+  // keeps W in the FIFO until the output knows P, and X's step then holds
+  // it, which shows that W was accepted with P known.
+  task automatic test_stale_period();
+    longint p_ps;
+    longint mark_cycle;
+    longint w_cycle;
+    longint step;
+    string  what;
+    tx_untracked = 1'b1;
+    watch_on = 1'b1;
+    p_ps = longint'(tx_period * 1000.0);
+    core_reset(90);
+
+    what = "first block 0 before the output knows P, toggle at 0";
+    wait_until_ps(core_rise_ps + 200 * p_ps);
+    tx_reset_mark(mark_cycle);
+    stale_cells(mark_cycle, 1'b0, w_cycle, step);
+    stale_judge(what, 1'b0, w_cycle, step);
+
+    what = "the same cells behind a lead cell";
+    wait_until_ps(tx_rise_ps + 200 * p_ps);
+    tx_reset_mark(mark_cycle);
+    stale_cells(mark_cycle, 1'b1, w_cycle, step);
+    stale_judge(what, 1'b1, w_cycle, step);
+
+    what = "first block 0 before the output knows P, toggle at 1";
+    wait_until_ps(tx_rise_ps + 400 * p_ps);
+    tx_reset_mark(mark_cycle);
+    stale_cells(mark_cycle, 1'b0, w_cycle, step);
+    stale_judge(what, 1'b0, w_cycle, step);
+  endtask
+
+  // ==========================================================================
   // Test: start_crossing
   // ==========================================================================
 
@@ -5143,7 +5267,8 @@ module ctu_lane_tb;
   function automatic bit far_grid_test(string name);
     return name == "loss_walk" || name == "pause_walk" || name == "pause_bound" || name == "stall_overflow" ||
            name == "short_pauses" || name == "drop_loss" || name == "ontime_spread" || name == "ontime_losses" ||
-           name == "rate_change" || name == "period_after_reset" || name == "step_load_wrap" || name == "long_step_lag";
+           name == "rate_change" || name == "period_after_reset" || name == "step_load_wrap" || name == "long_step_lag" ||
+           name == "stale_period";
   endfunction
 
   initial begin
@@ -5183,6 +5308,7 @@ module ctu_lane_tb;
         "period_after_reset":                             watchdog_ns += 20000.0;
         "step_load_wrap":                                 watchdog_ns += 10000.0;
         "long_step_lag":                                  watchdog_ns += 10000.0;
+        "stale_period":                                   watchdog_ns += 10000.0;
         default: begin
           $display("BENCH FAIL unknown test %s", tests[i]);
           $finish;
@@ -5232,6 +5358,7 @@ module ctu_lane_tb;
         "period_after_reset": test_period_after_reset();
         "step_load_wrap": test_step_load_wrap();
         "long_step_lag":  test_long_step_lag();
+        "stale_period":   test_stale_period();
         default: ;
       endcase
     end
