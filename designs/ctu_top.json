@@ -222,8 +222,8 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=aligned",
+      "+test=workload,loopback_latency",
+      "+test=aligned,startup_load",
       "+test=backpressure",
       "+test=servo",
       "+test=lane_reset",

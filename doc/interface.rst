@@ -442,8 +442,8 @@ its own, so that a load of *T* changes no measure. Each measure is good to
 one core cycle over its length. A reset of the core or of the transmit side
 leaves *P* unknown and starts the measure again, so that no measure spans a
 reset, nor a change of the ``tx_clk`` rate made in a transmit reset. *P* is
-known again within 70 ``tx_clk`` cycles after a core reset ends and within
-80 after ``tx_rst_n`` rises. A period of 8 ns or more is never known.
+known again within 80 ``tx_clk`` cycles after a core reset ends or
+``tx_rst_n`` rises. A period of 8 ns or more is never known.
 
 Each accepted cell has a release step: the time *T* from beat 0 of the cell
 accepted before it to its own beat 0 on ``egr_data``, less 7 *P* for each
@@ -464,7 +464,9 @@ for which (*n* + 1/2) *P* is at or above *s* + *a*, with *a* the lag of that
 earlier block 0, so that it leaves the nearest whole number of blocks after
 the reference. Its own lag is then 15/16 (*s* + *a* - *n* *P*): the reference
 moves a sixteenth of the way toward each release, and so follows the mean of
-the releases over about 16 cells. The reference restarts, with a lag of
+the releases over about 16 cells. The output counts (*n* + 1/2) *P* - *a* up to
+2^15 sixteenths of a ns (2.048 us), and judges a block 0 that leaves later
+than that after the one before as if it left there. The reference restarts, with a lag of
 -*P*/8 as if the release were *P*/8 late, on the first block 0 after a
 reset, on a block 0 whose step is long or 0 or that leaves when the output
 did not know *P* as the block 0 before it left, and on a block 0 for which

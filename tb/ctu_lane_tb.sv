@@ -965,7 +965,7 @@ module ctu_lane_tb;
   // taken to follow one another, each in use five cycles after its end.
   localparam longint LONG_STEP         = 32768;
   localparam longint PERIOD_UNKNOWN    = 60;
-  localparam longint PERIOD_KNOWN      = 70;
+  localparam longint PERIOD_KNOWN      = 80;
   localparam longint PERIOD_KNOWN_TX   = 80;
   localparam longint PERIOD_OUTPUT_LAG = 5;
   localparam longint PERIOD_IN_USE     = 5;

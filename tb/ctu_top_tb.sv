@@ -89,6 +89,8 @@ module ctu_top_tb;
 
   string  test_name = "";
   int     error_count = 0;
+  int     period_errors = 0;
+  bit     period_start_judged = 1'b0;
   bit     run_done = 1'b0;
   real    watchdog_ns = 100000.0;
 
@@ -451,6 +453,7 @@ module ctu_top_tb;
   bit          core_judged = 1'b0;
   bit          core_in_reset = 1'b1;
   longint      core_rise_ps = 0;
+  longint      core_fall_ps = 0;
   bit          link_up_seen = 1'b0;
   longint      link_cycle = 0;
   longint      link_edge_ps = 0;
@@ -461,14 +464,13 @@ module ctu_top_tb;
   int          tod_phase = 0;
   logic [39:0] load_at [longint];
 
-  // Loads applied since link-up: cycle, time and step of T. A load spoils
-  // the lanes' period measures for a while, so the holds and release steps
-  // look back over them.
+  // Loads applied since link-up, by cycle and time. Next to a load the
+  // bench's T and the lane's may stand on either side of it, so a release
+  // step taken there is not judged.
   localparam longint LOAD_KEPT = 40000000;
 
   longint      load_cycles [$];
   longint      load_times [$];
-  longint      load_steps [$];
 
   function automatic logic [39:0] tod_step(logic [39:0] value, int phase);
     return value + ((phase == 4 || phase == 8) ? 40'd15 : 40'd14);
@@ -524,11 +526,9 @@ module ctu_top_tb;
       while (load_times.size() > 0 && load_times[0] < now_ps() - LOAD_KEPT) begin
         void'(load_cycles.pop_front());
         void'(load_times.pop_front());
-        void'(load_steps.pop_front());
       end
       load_cycles.push_back(cycle + 1);
       load_times.push_back(now_ps() + longint'(CORE_PERIOD * 500.0));
-      load_steps.push_back(tod_change(load_at[cycle + 1], tod_step(tod_now, tod_phase)));
       tod_now = load_at[cycle + 1];
       load_at.delete(cycle + 1);
       tod_phase = 0;
@@ -917,6 +917,7 @@ module ctu_top_tb;
   longint tx_first_cycle = 0;
   bit     loopback = 1'b0;
   int     loop_delay = 20;
+  int     loop_probe_skew = 0;
   // Losses by lane. After loop_keep cells one is lost, and loop_spacing
   // cells pass between later losses, until loop_losses are spent.
   int     loop_losses  [LANES];
@@ -1080,7 +1081,7 @@ module ctu_top_tb;
       fail($sformatf("lane %0d probe response id %h t1 %h t2 %h, expected %h", lane, beats[0][7:0], beats[1][39:0], beats[1][103:64], far_requests[lane][0]));
     void'(far_requests[lane].pop_front());
     responses_seen[lane]++;
-    if (loopback) fabric_send(beats, 4'd8, cycle + loop_delay, 1'b1, 0);
+    if (loopback) fabric_send(beats, 4'd8, cycle + loop_delay + (beats[0][0] ? 0 : loop_probe_skew), 1'b1, 0);
   endfunction
 
   // ==========================================================================
@@ -1599,7 +1600,6 @@ module ctu_top_tb;
     longint      write_fs;
     logic        release_exact;
     logic        arrive_exact;
-    logic        period_known;
     longint      release_low;
     longint      release_high;
   } tx_entry_t;
@@ -1611,6 +1611,7 @@ module ctu_top_tb;
   int          tx_stop_edges [LANES];
   bit          tx_in_reset  [LANES];
   longint      tx_rise_ps   [LANES];
+  longint      tx_fall_ps   [LANES];
   bit          seq_expected_valid [LANES];
   logic [5:0]  seq_expected [LANES];
   bit          tx_presented [LANES];
@@ -1661,9 +1662,12 @@ module ctu_top_tb;
   longint      load_index    [LANES];
   longint      first_index   [LANES];
 
-  // Block 0 sent last: its cell, release window and time, the cells dropped
-  // at the full FIFO since, and the loads that sent a filler since
+  // Block 0 sent last: its cell, release window and time, its lag, the
+  // cells dropped at the full FIFO since, and the loads that sent a filler
+  // since
   logic [31:0] prev_number       [LANES];
+  real         lag_low           [LANES];
+  real         lag_high          [LANES];
   longint      prev_release_low  [LANES];
   longint      prev_release_high [LANES];
   longint      prev_sent_ps      [LANES];
@@ -1769,7 +1773,6 @@ module ctu_top_tb;
       entry.write_fs = now_fs() + longint'(7.5 * CORE_PERIOD * 1.0e6);
       entry.release_exact = latency_sweep && low == high && r >= play_cell.arrival + WRITE_MAX && !after_reset;
       entry.arrive_exact = 1'b0;
-      entry.period_known = (edge_ps > after_core_reset(lane, PERIOD_KNOWN));
       entry.release_low = r;
       entry.release_high = NEVER;
       tx_expect[lane].push_back(entry);
@@ -1862,23 +1865,43 @@ module ctu_top_tb;
   // Holds
   // --------------------------------------------------------------------------
 
-  // The lane's period measure is known from PERIOD_KNOWN tx_clk cycles
-  // after a core reset. Its length doubles from 64 cycles to 2,048, and it
-  // is good to a core cycle over that length. The error is in sixteenths of
-  // a ns for each period and takes in the measure's rounding.
-  localparam int  PERIOD_KNOWN = 80;
-  localparam real STEP_LONG    = 32768.0;
-  localparam int  WINDOW_SCAN  = 48;
+  // The lane measures P afresh after each core or transmit reset, over 64
+  // tx_clk cycles first and then over lengths that double up to 2,048, each
+  // good to a core cycle over its length. P is unknown until the first
+  // measure can have ended, and known from MEASURE_CORE cycles after a core
+  // reset ends and MEASURE_TX after tx_rst_n rises. The core reset ends at
+  // the seventh rising edge of clk_core after core_rst_n rises, where the
+  // core domain leaves reset, and the bench raises core_rst_n half a cycle
+  // ahead of a rising edge. The output learns P through a crossing of its
+  // own, which is not given, so it is allowed OUTPUT_CROSSING cycles more.
+  // The error is in sixteenths of a ns for each period and takes in the
+  // measure's rounding.
+  localparam int  MEASURE_FIRST   = 64;
+  localparam int  MEASURE_CORE    = 80;
+  localparam int  MEASURE_TX      = 80;
+  localparam int  OUTPUT_CROSSING = 4;
+  localparam real STEP_LONG       = 32768.0;
+  localparam real PERIOD_LIMIT    = 128.0;
+  localparam int  WINDOW_SCAN     = 48;
 
   // Time of a lane's tx_clk cycle counted from the last core reset
   function automatic longint after_core_reset(int lane, int cycles);
     return core_rise_ps + longint'(real'(cycles) * tx_period[lane] * 1000.0);
   endfunction
 
-  function automatic real period_error(int lane);
+  // The measure restarts at the later of the last core and transmit resets
+  function automatic longint core_end_ps();
+    return core_rise_ps + longint'(6.5 * CORE_PERIOD * 1000.0);
+  endfunction
+
+  function automatic longint measure_start(int lane);
+    return (tx_rise_ps[lane] > core_end_ps()) ? tx_rise_ps[lane] : core_end_ps();
+  endfunction
+
+  function automatic real period_error(int lane, longint at_ps);
     longint periods;
     int     marks;
-    periods = longint'(real'(now_ps() - core_rise_ps) / (tx_period[lane] * 1000.0)) - 16;
+    periods = longint'(real'(at_ps - measure_start(lane)) / (tx_period[lane] * 1000.0)) - 16;
     marks = 1;
     while (marks < 32 && periods >= 64 * (2 * marks + 1)) marks *= 2;
     return 16.0 / real'(64 * marks) + 0.02;
@@ -1894,126 +1917,51 @@ module ctu_top_tb;
     return 1'b0;
   endfunction
 
-  // --------------------------------------------------------------------------
-  // Period after a load of T
-  // --------------------------------------------------------------------------
-
-  // A load of T within a measure puts that measure off by the load's step
-  // over its length, or leaves P unknown where the result is 8 ns or more or
-  // below zero, and a load counts for LOAD_REACH tx_clk cycles. Where the
-  // windows of the measures lie is not given, so every window of each length
-  // that may be in use in the span is tried, each taking in a run of loads.
-  // A measure below 2,048 cycles ends from its length to twice its length
-  // and 70 cycles after the core reset, and is in use until the next one,
-  // at most twice as long, ends. MEASURE_MARGIN tx_clk cycles at each edge
-  // cover the crossings of the marks and of P.
-  //
-  // The result is the span of the values that P may take when known, in
-  // sixteenths of a ns, and whether it may be unknown or known at all.
-  // Without a load in reach this is the lane's period within its error.
-  localparam int  LOAD_REACH     = 4096;
-  localparam int  MEASURE_FIRST  = 64;
-  localparam int  MEASURE_LAST   = 2048;
-  localparam int  MEASURE_MARGIN = 8;
-  localparam int  MEASURE_START  = 70;
-  localparam real PERIOD_LIMIT   = 128.0;
-
-  function automatic void period_span(int lane, longint from_ps, longint to_ps,
-                                      output real low, output real high, output bit unknown, output bit known);
-    real    period;
+  // P as the lane may hold it at a time: whether it may be unknown then,
+  // whether it may be known, and its values when known, in sixteenths of a
+  // ns. The lane sees a reset within one tx_clk period and three core
+  // cycles of its fall. Times before the last reset's fall belong to an
+  // earlier run and are not tracked, so P may then be either.
+  function automatic void period_at(int lane, longint at_ps, bit at_output,
+                                    output real low, output real high, output bit unknown, output bit known);
     real    error;
-    real    cycle_ps;
-    real    margin;
-    real    reach;
-    real    window;
-    real    spread;
-    real    result;
-    real    end_low;
-    real    end_high;
-    real    start_low;
-    real    start_high;
-    real    times [$];
-    longint steps [$];
-    longint step_sum;
-    bit     reached;
-    bit     expired;
-    period = tx_period[lane] * 16.0;
-    error = period_error(lane);
-    cycle_ps = tx_period[lane] * 1000.0;
-    margin = real'(MEASURE_MARGIN) * cycle_ps;
-    reach = real'(LOAD_REACH) * cycle_ps;
-    low = period - error;
-    high = period + error;
-    unknown = 1'b0;
+    longint cycle_ps;
+    longint fall_ps;
+    longint from_ps;
+    int     limit;
+    error = period_error(lane, at_ps);
+    low = tx_period[lane] * 16.0 - error;
+    high = tx_period[lane] * 16.0 + error;
+    unknown = 1'b1;
     known = 1'b1;
-
-    // loads of this core reset that a measure in use in the span may take in
-    reached = 1'b0;
-    foreach (load_times[i]) begin
-      if (load_times[i] < core_rise_ps) continue;
-      if (real'(load_times[i]) < real'(from_ps) - reach - 2.0 * real'(MEASURE_LAST) * cycle_ps) continue;
-      times.push_back(real'(load_times[i]));
-      steps.push_back(load_steps[i]);
-      if (load_times[i] <= to_ps && real'(load_times[i]) + reach >= real'(from_ps)) reached = 1'b1;
+    cycle_ps = longint'(tx_period[lane] * 1000.0);
+    fall_ps = (tx_fall_ps[lane] > core_fall_ps) ? tx_fall_ps[lane] : core_fall_ps;
+    from_ps = measure_start(lane);
+    limit = ((tx_rise_ps[lane] > core_end_ps()) ? MEASURE_TX : MEASURE_CORE) + (at_output ? OUTPUT_CROSSING : 0);
+    if (at_ps < fall_ps) return;
+    if (core_in_reset || tx_in_reset[lane] || at_ps < from_ps) begin
+      if (at_ps >= fall_ps + cycle_ps + longint'(3.0 * CORE_PERIOD * 1000.0)) known = 1'b0;
+      return;
     end
-    if (!reached) return;
+    if (at_ps < from_ps + MEASURE_FIRST * cycle_ps) known = 1'b0;
+    else if (at_ps >= from_ps + limit * cycle_ps) unknown = 1'b0;
+  endfunction
 
-    low = PERIOD_LIMIT;
-    high = 0.0;
-    known = 1'b0;
-    for (int length = MEASURE_FIRST; length <= MEASURE_LAST; length *= 2) begin
-      window = real'(length) * cycle_ps;
-      end_low = real'(from_ps) - real'((2 * length < MEASURE_LAST) ? 2 * length : MEASURE_LAST) * cycle_ps - margin;
-      end_high = real'(to_ps);
-      if (real'(core_rise_ps) + window - margin > end_low) end_low = real'(core_rise_ps) + window - margin;
-      if (length < MEASURE_LAST) begin
-        if (real'(from_ps) > real'(core_rise_ps) + real'(4 * length + MEASURE_START) * cycle_ps + margin) continue;
-        if (real'(core_rise_ps) + real'(2 * length + MEASURE_START) * cycle_ps + margin < end_high)
-          end_high = real'(core_rise_ps) + real'(2 * length + MEASURE_START) * cycle_ps + margin;
-      end
-
-      // a window over loads first to last, none when last is first - 1
-      for (int first = 0; first <= times.size(); first++) begin
-        expired = first < times.size() && times[first] + reach < real'(from_ps);
-        step_sum = 0;
-        for (int last = first - 1; last < times.size(); last++) begin
-          if (last >= first) step_sum += steps[last];
-          if (last >= first && times[last] - times[first] > window + 2.0 * margin) break;
-          if (last >= first && expired) break;
-          start_low = end_low - window;
-          start_high = end_high - window;
-          if (first > 0 && times[first - 1] - margin > start_low) start_low = times[first - 1] - margin;
-          if (last + 1 < times.size() && times[last + 1] + margin - window < start_high) start_high = times[last + 1] + margin - window;
-          if (last >= first) begin
-            if (times[first] + margin < start_high) start_high = times[first] + margin;
-            if (times[first] + reach - window < start_high) start_high = times[first] + reach - window;
-            if (times[last] - margin - window > start_low) start_low = times[last] - margin - window;
-          end
-          if (start_low > start_high) continue;
-          if (last < first) begin
-            result = period;
-            spread = error;
-          end else begin
-            result = period + real'(step_sum) / real'(length);
-            spread = 16.0 / real'(length) + 0.02;
-          end
-          if (result + spread >= PERIOD_LIMIT || result - spread < 0.0) unknown = 1'b1;
-          if (result - spread < PERIOD_LIMIT && result + spread >= 0.0) begin
-            known = 1'b1;
-            if (result - spread < low) low = (result - spread > 0.0) ? result - spread : 0.0;
-            if (result + spread > high) high = (result + spread < PERIOD_LIMIT) ? result + spread : PERIOD_LIMIT;
-          end
-        end
-      end
-    end
-
-    // no window fits: nothing is known of P
-    if (!known && !unknown) begin
-      low = period - error;
-      high = period + error;
-      known = 1'b1;
-      unknown = 1'b1;
-    end
+  // Over a span P only turns from unknown to known between resets, so it
+  // may be unknown, or known, somewhere in the span when it may be at one of
+  // its ends
+  function automatic void period_span(int lane, longint from_ps, longint to_ps, bit at_output,
+                                      output real low, output real high, output bit unknown, output bit known);
+    real to_low;
+    real to_high;
+    bit  to_unknown;
+    bit  to_known;
+    period_at(lane, from_ps, at_output, low, high, unknown, known);
+    period_at(lane, to_ps, at_output, to_low, to_high, to_unknown, to_known);
+    unknown = unknown || to_unknown;
+    known = known || to_known;
+    if (to_low < low) low = to_low;
+    if (to_high > high) high = to_high;
   endfunction
 
   // T in cycle c, with later cycles taken as free of loads
@@ -2081,42 +2029,57 @@ module ctu_top_tb;
     end
   endfunction
 
+  // Release step of the cell at the head: T from the release of the cell
+  // whose block 0 left last to its own, less seven periods for each cell
+  // dropped at the full FIFO since. The cell carries it (real) only when P
+  // was known at both acceptances, and a step of 0 otherwise. Each flag
+  // tells whether some reading of the windows gives it (may) and whether
+  // every one does (must).
+  function automatic void step_window(int lane, int head, int drops, output real step_low, output real step_high,
+                                      output bit real_may, output bit real_must, output bit long_may, output bit long_must);
+    tx_entry_t entry;
+    longint    change_low;
+    longint    change_high;
+    longint    accept_to;
+    real       before_low;
+    real       before_high;
+    bit        before_unknown;
+    bit        before_known;
+    real       accept_low;
+    real       accept_high;
+    bit        accept_unknown;
+    bit        accept_known;
+    entry = tx_expect[lane][head];
+    release_change(prev_release_low[lane], prev_release_high[lane], entry.release_low, entry.release_high, change_low, change_high);
+    accept_to = cycle_time(((entry.release_high < cycle - 7) ? entry.release_high : cycle - 7) + 8);
+    period_span(lane, cycle_time(prev_release_low[lane] + 4), cycle_time(prev_release_high[lane] + 8), 1'b0,
+                before_low, before_high, before_unknown, before_known);
+    period_span(lane, cycle_time(entry.release_low + 4), accept_to, 1'b0, accept_low, accept_high, accept_unknown, accept_known);
+    step_low = real'(change_low) - real'(drops) * 7.0 * accept_high;
+    step_high = real'(change_high) - real'(drops) * (7.0 * accept_low - 1.0);
+    real_may = before_known && accept_known;
+    real_must = !before_unknown && !accept_unknown;
+    long_must = real_must &&
+                (step_low >= STEP_LONG || real'(change_low) >= 2.0 * STEP_LONG || (step_high < 0.0 && step_low >= -STEP_LONG));
+    long_may = real_may && (step_high >= STEP_LONG || real'(change_high) >= STEP_LONG || step_low < 0.0);
+  endfunction
+
   // The two rules that may hold block 0 at the head in the load of the given
   // index. A long step holds it as at a start, while the FIFO holds fewer
   // blocks than the start level and for no more fillers than the start
-  // depth. Any other step holds it until (slots + 1/2) P reaches the step,
-  // but only when P was known as the block 0 before it left. Slots count
-  // from that block 0, and the step runs from that cell's release less
-  // seven periods for each cell dropped at the full FIFO since. A cell
-  // accepted while P may not yet be known may carry a step of 0. Each rule
-  // gives whether some reading of the windows holds (may) and whether every
-  // one does (must).
-  //
-  // After a load of T, P is taken from period_span at the cell's
-  // acceptance, over the drops since the cell before, as the block 0 before
-  // it left, and over the hold. A cell accepted while P is unknown carries
-  // a step of 0 and is not held. P that turns unknown during a hold stops
-  // the count of the slots, so the hold may then last.
+  // depth. Any other step s that the cell carries holds it until
+  // (n + 1/2) P reaches s + a, n slots after the block 0 sent before it and
+  // with a that block 0's lag, but only when P was known as that block 0
+  // left.
   function automatic void hold_rules(int lane, int head, longint load, longint index, int drops,
                                      output bit long_may, output bit long_must, output bit step_may, output bit step_must,
                                      output bit level_may, output bit level_must);
     tx_entry_t entry;
     real       elapsed;
-    longint    change_low;
-    longint    change_high;
     real       step_low;
     real       step_high;
-    bit        known;
-    longint    accept_from;
-    longint    accept_to;
-    real       accept_low;
-    real       accept_high;
-    bit        accept_unknown;
-    bit        accept_known;
-    real       drop_low;
-    real       drop_high;
-    bit        drop_unknown;
-    bit        drop_known;
+    bit        real_may;
+    bit        real_must;
     real       before_low;
     real       before_high;
     bit        before_unknown;
@@ -2132,32 +2095,13 @@ module ctu_top_tb;
     int        held_low;
     int        held_high;
     entry = tx_expect[lane][head];
-    release_change(prev_release_low[lane], prev_release_high[lane], entry.release_low, entry.release_high, change_low, change_high);
-
-    // Period at each point that the rules use
-    accept_from = cycle_time(entry.release_low + 4);
-    accept_to = cycle_time(((entry.release_high < cycle - 7) ? entry.release_high : cycle - 7) + 8);
-    period_span(lane, accept_from, accept_to, accept_low, accept_high, accept_unknown, accept_known);
-    period_span(lane, cycle_time(prev_release_low[lane] + 4), accept_to, drop_low, drop_high, drop_unknown, drop_known);
-    period_span(lane, prev_sent_ps[lane], prev_sent_ps[lane], before_low, before_high, before_unknown, before_known);
-    period_span(lane, prev_sent_ps[lane], now_ps(), hold_low, hold_high, hold_unknown, hold_known);
-    if (drop_unknown) drop_low = 0.0;
-    if (hold_unknown) hold_low = 0.0;
-
-    // The first measure spans 64 tx_clk cycles after the core reset, so a
-    // block 0 that left before then left without P
-    if (prev_sent_ps[lane] < after_core_reset(lane, MEASURE_FIRST)) before_known = 1'b0;
-
-    step_low = real'(change_low) - real'(drops) * 7.0 * drop_high;
-    step_high = real'(change_high) - real'(drops) * (7.0 * drop_low - 1.0);
-    known = entry.period_known && prev_sent_ps[lane] > after_core_reset(lane, PERIOD_KNOWN);
-    long_must = entry.period_known && !accept_unknown &&
-                (step_low >= STEP_LONG || real'(change_low) >= 2.0 * STEP_LONG || (step_high < 0.0 && step_low >= -STEP_LONG));
-    long_may = accept_known && (step_high >= STEP_LONG || real'(change_high) >= STEP_LONG || step_low < 0.0);
+    step_window(lane, head, drops, step_low, step_high, real_may, real_must, long_may, long_must);
+    period_span(lane, prev_sent_ps[lane], prev_sent_ps[lane], 1'b1, before_low, before_high, before_unknown, before_known);
+    period_span(lane, prev_sent_ps[lane], now_ps(), 1'b1, hold_low, hold_high, hold_unknown, hold_known);
 
     elapsed = real'(index - first_index[lane]) + 0.5;
-    step_may = accept_known && before_known && elapsed * hold_low < step_high;
-    step_must = known && !accept_unknown && !before_unknown && elapsed * hold_high < step_low;
+    step_may = real_may && before_known && elapsed * hold_low < step_high + lag_high[lane];
+    step_must = real_must && !before_unknown && elapsed * hold_high < step_low + lag_low[lane];
 
     level_bounds(lane, head, load, level_low, level_high);
     start_bounds(lane, start_low, start_high);
@@ -2169,6 +2113,70 @@ module ctu_top_tb;
     end
     level_may = level_low < start_high && held_low < start_depth(start_high);
     level_must = level_high < start_low && held_high < start_depth(start_low);
+  endfunction
+
+  // Lag of the block 0 at the head as it leaves in the load of the given
+  // index. With past = (n + 1/2) P - s - a, a block 0 that its step placed
+  // (past below one period) keeps 15/16 (P/2 - past), so that the reference
+  // moves a sixteenth of the way toward its release. The first block 0
+  // after a reset, one with a long step or a step of 0, one that leaves when
+  // P was unknown as the block 0 before it left, and one with past of a
+  // period or more restart the reference with a lag of -P/8. Where the
+  // windows allow both, the lag spans both. LAG_ROUND covers the lane's
+  // rounding.
+  localparam real LAG_ROUND = 0.05;
+
+  function automatic void lag_update(int lane, longint index, int drops);
+    real step_low;
+    real step_high;
+    bit  real_may;
+    bit  real_must;
+    bit  long_may;
+    bit  long_must;
+    real before_low;
+    real before_high;
+    bit  before_unknown;
+    bit  before_known;
+    real hold_low;
+    real hold_high;
+    bit  hold_unknown;
+    bit  hold_known;
+    real elapsed;
+    real past_low;
+    real past_high;
+    bit  follow_may;
+    bit  restart_may;
+    real low;
+    real high;
+    period_span(lane, now_ps(), now_ps(), 1'b1, hold_low, hold_high, hold_unknown, hold_known);
+    follow_may = 1'b0;
+    restart_may = 1'b1;
+    past_low = 0.0;
+    past_high = 0.0;
+    if (first_index[lane] >= 0) begin
+      step_window(lane, 0, drops, step_low, step_high, real_may, real_must, long_may, long_must);
+      period_span(lane, prev_sent_ps[lane], prev_sent_ps[lane], 1'b1, before_low, before_high, before_unknown, before_known);
+      period_span(lane, prev_sent_ps[lane], now_ps(), 1'b1, hold_low, hold_high, hold_unknown, hold_known);
+      elapsed = real'(index - first_index[lane]) + 0.5;
+      past_low = elapsed * hold_low - step_high - lag_high[lane];
+      past_high = elapsed * hold_high - step_low - lag_low[lane];
+      follow_may = real_may && !long_must && before_known && past_low < hold_high;
+      restart_may = !real_must || long_may || before_unknown || past_high >= hold_low;
+    end
+    low = PERIOD_LIMIT;
+    high = -PERIOD_LIMIT;
+    if (restart_may) begin
+      low = -hold_high / 8.0;
+      high = -hold_low / 8.0;
+    end
+    if (follow_may) begin
+      if (past_low < 0.0) past_low = 0.0;
+      if (past_high > hold_high) past_high = hold_high;
+      if (15.0 / 16.0 * (hold_low / 2.0 - past_high) < low) low = 15.0 / 16.0 * (hold_low / 2.0 - past_high);
+      if (15.0 / 16.0 * (hold_high / 2.0 - past_low) > high) high = 15.0 / 16.0 * (hold_high / 2.0 - past_low);
+    end
+    lag_low[lane] = low - LAG_ROUND;
+    lag_high[lane] = high + LAG_ROUND;
   endfunction
 
   function automatic int start_depth(int level);
@@ -2398,10 +2406,11 @@ module ctu_top_tb;
         departure.release_low = entry.release_low;
         departure.release_high = (entry.release_high < cycle - 7) ? entry.release_high : cycle - 7;
         departure.slot_ps = slot_ps;
-        departure.error = period_error(lane);
+        departure.error = period_error(lane, now_ps());
         departures[lane].push_back(departure);
       end
 
+      lag_update(lane, load_index[lane], drops_since[lane]);
       first_index[lane] = load_index[lane];
       fillers_since[lane].delete();
       prev_sent_ps[lane] = slot_ps;
@@ -2485,13 +2494,17 @@ module ctu_top_tb;
     watch_high[lane].push_back(-NEVER);
   endfunction
 
-  function automatic void watch_start(bit [7:0] lanes);
+  // A watch that follows the last one at once may keep the blocks that it
+  // took in, which are still in flight
+  function automatic void watch_start(bit [7:0] lanes, bit keep = 1'b0);
     watch_origin_ps = now_ps();
     for (int lane = 0; lane < LANES; lane++) begin
       watch_on[lane] = lanes[lane];
       watch_lag[lane] = tx_period[lane] / rx_period[lane] - 1.0;
-      watch_in[lane].delete();
-      watch_in_ps[lane].delete();
+      if (!keep) begin
+        watch_in[lane].delete();
+        watch_in_ps[lane].delete();
+      end
       watch_lost[lane] = 0;
       watch_count[lane] = 0;
       watch_below[lane] = 0;
@@ -2905,6 +2918,7 @@ module ctu_top_tb;
     @(negedge clk_core);
     core_rst_n = 1'b0;
     core_in_reset = 1'b1;
+    core_fall_ps = now_ps();
     edges_since_change = 0;
     link_up_seen = 1'b0;
     tod_now = '0;
@@ -2960,6 +2974,7 @@ module ctu_top_tb;
   task automatic tx_reset_assert(input int lane);
     tx_rst_n[lane] = 1'b0;
     tx_in_reset[lane] = 1'b1;
+    tx_fall_ps[lane] = now_ps();
     tx_stop(lane, now_ps());
   endtask
 
@@ -3029,6 +3044,7 @@ module ctu_top_tb;
       played[lane] = 0;
       tx_in_reset[lane] = 1'b1;
       tx_rise_ps[lane] = 0;
+      tx_fall_ps[lane] = 0;
       tx_data_blocks[lane] = 0;
       tx_fillers[lane] = 0;
       latency_ref[lane] = 0;
@@ -4046,25 +4062,31 @@ module ctu_top_tb;
     final_checks();
   endtask
 
-  // Holds next to the first period measure after a core reset. In every lane
-  // a first cell leaves at the start, well before the first measure can
-  // end, and a second cell released after P is known must leave as soon as
-  // it is readable, although its release step would hold it for many slots.
+  // Holds next to the first period measure after a core reset. The release
+  // probe judges here that every lane knows P within MEASURE_CORE tx_clk
+  // cycles after the core reset ends. In every lane a first cell leaves at
+  // the start, well before the first measure can end. A second cell
+  // released after P is known is the first accepted since P was unknown, so
+  // it carries a step of 0 and must leave as soon as it is readable,
+  // although its release would hold it for many slots.
   //
-  // Lane 6 then runs at a tx_clk period that puts 8.5 P within two
-  // sixteenths of 642, near the middle of the slots' rounding interval. Two
-  // cells released exactly 45 cycles apart have a step of exactly 640
-  // sixteenths, so the second one's block 0 leaves exactly 8 slots after the
-  // first one's. A cell ahead of the pair keeps the first one in the FIFO,
-  // so the second one is readable well before its slot. The second cell of
-  // the pair is the fifth accepted since the reset and takes the transmit
-  // FIFO's first cell entry again. The lane keeps this period after the
-  // test, and its receive clock follows it.
-  localparam real ROUNDING_PERIOD = 4.7206;
+  // Lane 6 then runs at a tx_clk period that puts 8 5/8 P within two
+  // sixteenths above 640. A third cell follows the second, and a pair comes
+  // more than 2.048 us after the third. The first of the pair has a long
+  // step, so it restarts the reference with a lag of -P/8 and is held as at
+  // a start, which keeps it in the FIFO while the second one becomes
+  // readable well before its slot. The two are released exactly 45 cycles
+  // apart, a step of exactly 640 sixteenths, so the second one's block 0
+  // must leave 8 slots after the first one's, on the first slot n with
+  // (n + 1/2) P at or above 640 - P/8. Without the lag it would leave after
+  // 9. The second cell of the pair is the fifth accepted since the reset
+  // and takes the transmit FIFO's first cell entry again. The lane keeps
+  // this period after the test, and its receive clock follows it.
+  localparam real ROUNDING_PERIOD = 4.6522;
   localparam int  FIRST_RELEASE   = 140;
   localparam int  SECOND_RELEASE  = 440;
-  localparam int  AHEAD_RELEASE   = 1800;
-  localparam int  PAIR_GAP        = 12;
+  localparam int  THIRD_RELEASE   = 600;
+  localparam int  PAIR_RELEASE    = 3000;
   localparam int  STEP_CYCLES     = 45;
   localparam int  STEP_EXACT      = 640;
 
@@ -4087,11 +4109,13 @@ module ctu_top_tb;
     logic [31:0] first [LANES];
     int          a;
     int          b;
+    int          c;
     real         period;
     real         step;
     int          slot_low;
     int          slot_high;
 
+    period_start_judged = 1'b1;
     core_reset_assert();
     tx_period[6] = ROUNDING_PERIOD;
     rx_period[6] = ROUNDING_PERIOD / (1.0 + 10.0e-6);
@@ -4108,13 +4132,14 @@ module ctu_top_tb;
       far_cell(lane, tod_ahead(base + FIRST_RELEASE) - servo_ofs[lane], cycle);
       far_cell(lane, tod_ahead(base + SECOND_RELEASE) - servo_ofs[lane], cycle);
     end
-    far_cell(6, tod_ahead(base + AHEAD_RELEASE) - servo_ofs[6], cycle);
-    far_cell(6, tod_ahead(base + AHEAD_RELEASE + PAIR_GAP) - servo_ofs[6], cycle);
-    far_cell(6, tod_ahead(base + AHEAD_RELEASE + PAIR_GAP + STEP_CYCLES) - servo_ofs[6], cycle);
-    drain(3000.0);
+    far_cell(6, tod_ahead(base + THIRD_RELEASE) - servo_ofs[6], cycle);
+    far_cell(6, tod_ahead(base + PAIR_RELEASE) - servo_ofs[6], cycle);
+    far_cell(6, tod_ahead(base + PAIR_RELEASE + STEP_CYCLES) - servo_ofs[6], cycle);
+    drain(4000.0);
     departures_on = 1'b0;
+    period_start_judged = 1'b0;
 
-    // Second block 0 after one that left without P
+    // Second block 0, the first accepted since P was unknown
     for (int lane = 0; lane < LANES; lane++) begin
       a = departure_of(lane, first[lane]);
       b = departure_of(lane, first[lane] + 1);
@@ -4123,37 +4148,47 @@ module ctu_top_tb;
       if (departures[lane][a].slot_ps >= after_core_reset(lane, MEASURE_FIRST))
         fail($sformatf("lane %0d first cell after the core reset left in tx_clk cycle %0d, after the first measure may have ended",
                        lane, departures[lane][a].load));
+      if (cycle_time(departures[lane][b].release_low) < after_core_reset(lane, MEASURE_CORE))
+        fail($sformatf("lane %0d second cell after the core reset released in cycle %0d, before P is known",
+                       lane, departures[lane][b].release_low));
       step = real'(tod_change(tod_of(departures[lane][b].release_low + 5), tod_of(departures[lane][a].release_high + 5)));
       slot_low = step_slot(step, period + departures[lane][b].error);
       if (departures[lane][a].load + slot_low < departures[lane][b].arrive_high + 2)
-        fail($sformatf("lane %0d second cell is readable from tx_clk cycle %0d, too late for its step of %0.0f sixteenths to hold it",
-                       lane, departures[lane][b].arrive_high, step));
+        fail($sformatf("lane %0d second cell is readable from tx_clk cycle %0d, too late for its release to hold it",
+                       lane, departures[lane][b].arrive_high));
       else if (departures[lane][b].load > departures[lane][b].arrive_high && departures[lane][b].load > departures[lane][a].load + 7)
-        fail($sformatf("lane %0d block 0 of cell %0d left in tx_clk cycle %0d, readable from %0d, held after a block 0 that left before P was known",
-                       lane, departures[lane][b].number, departures[lane][b].load, departures[lane][b].arrive_high));
+        fail($sformatf("lane %0d block 0 of cell %0d left in tx_clk cycle %0d, readable from %0d, held with a step of 0 (%0.0f sixteenths after the cell before)",
+                       lane, departures[lane][b].number, departures[lane][b].load, departures[lane][b].arrive_high, step));
     end
 
-    // Step of exactly 640 sixteenths in lane 6
+    // Step of exactly 640 sixteenths in lane 6 after a long step
+    c = departure_of(6, first[6] + 2);
     a = departure_of(6, first[6] + 3);
     b = departure_of(6, first[6] + 4);
-    if (a >= 0 && b >= 0) begin
+    if (a >= 0 && b >= 0 && c >= 0) begin
       period = tx_period[6] * 16.0;
-      slot_low = step_slot(real'(STEP_EXACT), period + departures[6][b].error);
-      slot_high = step_slot(real'(STEP_EXACT), period - departures[6][b].error);
+      slot_low = step_slot(real'(STEP_EXACT) - (period + departures[6][b].error) / 8.0, period + departures[6][b].error);
+      slot_high = step_slot(real'(STEP_EXACT) - (period - departures[6][b].error) / 8.0, period - departures[6][b].error);
       if (departures[6][a].release_low != departures[6][a].release_high ||
           departures[6][b].release_low != departures[6][b].release_high ||
           departures[6][b].release_low - departures[6][a].release_low != STEP_CYCLES)
         fail($sformatf("lane 6 pair released in cycles %0d to %0d and %0d to %0d, not exactly %0d apart",
                        departures[6][a].release_low, departures[6][a].release_high,
                        departures[6][b].release_low, departures[6][b].release_high, STEP_CYCLES));
+      else if (departures[6][a].release_low - departures[6][c].release_high <= longint'(STEP_LONG * 9.0 / 128.0))
+        fail($sformatf("lane 6 first cell of the pair released in cycle %0d, less than a long step after the cell before",
+                       departures[6][a].release_low));
       else if (slot_low != slot_high)
         fail($sformatf("lane 6 P of %0.3f sixteenths within %0.3f leaves the slot of a %0d step open",
                        period, departures[6][b].error, STEP_EXACT));
       else if (departures[6][b].arrive_high >= departures[6][a].load + slot_low)
         fail($sformatf("lane 6 second cell of the pair is readable from tx_clk cycle %0d, not before its slot", departures[6][b].arrive_high));
       else if (departures[6][b].index - departures[6][a].index != slot_low)
-        fail($sformatf("lane 6 block 0 of cell %0d left %0d slots after the one before, expected %0d for a step of %0d sixteenths at P %0.3f",
+        fail($sformatf("lane 6 block 0 of cell %0d left %0d slots after the one before, expected %0d for a step of %0d sixteenths at P %0.3f after a lag of -P/8",
                        departures[6][b].number, departures[6][b].index - departures[6][a].index, slot_low, STEP_EXACT, period));
+      else
+        note($sformatf("lane 6 block 0 of the pair's second cell left %0d slots after the first's, for a step of %0d sixteenths at P %0.3f",
+                       slot_low, STEP_EXACT, period));
     end
     final_checks();
   endtask
@@ -4928,10 +4963,9 @@ module ctu_top_tb;
   // whole blocks, so every client block that is delivered keeps the latency
   // of its lane's first block within STEADY_MARGIN.
   //
-  // SLEW_STEP is kept below a core cycle. A larger step can move one release
-  // by two core cycles, which with the rounding of tags and releases takes
-  // the difference of two successive releases' deviations past half a block,
-  // where the output may move.
+  // SLEW_STEP is kept below a core cycle, so that the offsets slew slowly
+  // beside the resets. test=loopback_latency runs the servos at the reset
+  // step.
   localparam int          RANDOM_RESETS = 10;
   localparam real         RESET_GAP_NS  = 300.0;
   localparam longint      STEADY_MARGIN = 2000;
@@ -5074,10 +5108,11 @@ module ctu_top_tb;
   // four cycles apart, and both block 0 can then become readable at one
   // tx_clk edge. At a start level of 8 the output starts as the second one
   // becomes readable, and that cell leaves with a wait of exactly 7. Every
-  // trial restarts the outputs. The trials step the release phase by an
-  // eighth of a tx_clk period, so that each lane sees both block 0 arrive
-  // together. The spacing is even to keep the write alignment the same in
-  // every trial.
+  // trial restarts the outputs RESTART_LEAD cycles ahead, so that P is known
+  // again when the pair is accepted and the later cells carry their steps.
+  // The trials step the release phase by an eighth of a tx_clk period, so
+  // that each lane sees both block 0 arrive together. The spacing is even to
+  // keep the write alignment the same in every trial.
   //
   // The third cell follows a cell lost at the far end and leaves the queue
   // GAP_AFTER cycles after the second, which is released PAIR_SECOND cycles
@@ -5087,7 +5122,8 @@ module ctu_top_tb;
   // step after the second one's. A fourth cell arrives late at the empty
   // FIFO and is held to its own step.
   localparam int PAIR_TRIALS  = 8;
-  localparam int PAIR_SPACING = 530;
+  localparam int PAIR_SPACING = 964;
+  localparam int RESTART_LEAD = 560;
   localparam int PAIR_SECOND  = 13;
   localparam int GAP_AFTER    = 57;
   localparam int LATE_AFTER   = 152;
@@ -5115,7 +5151,7 @@ module ctu_top_tb;
       // The restart comes 20 cycles nearer the pair from trial to trial, three
       // in turn, because a stamp left from an earlier trial must not match the
       // one due now. One left from the trial before reads as a later arrival.
-      while (cycle < base - 230 + 20 * (k % 3)) @(negedge clk_core);
+      while (cycle < base - RESTART_LEAD + 20 * (k % 3)) @(negedge clk_core);
       tx_restart();
       due = tod_ahead(base) - 40'd2000;
       for (int lane = 0; lane < LANES; lane++) begin
@@ -5130,6 +5166,196 @@ module ctu_top_tb;
     end
     drain(3000.0);
     latency_sweep = 1'b0;
+    final_checks();
+  endtask
+
+  // ==========================================================================
+  // Test: loopback_latency
+  // ==========================================================================
+
+  // Eight 16GFC lanes in loopback with credits returned promptly, start
+  // levels of 15 to 21 and the servos running at the reset SLEW_STEP. The
+  // fabric delays the probe responses with even ids by PROBE_SKEW cycles
+  // more, so the offset term moves by about 35 sixteenths and each update
+  // after the first moves the offset by the full step, up and down in
+  // turn. With the spread of the tags and releases, one release step can
+  // then lie more than half a block from the slots of the cells before it.
+  // The reference follows the mean of the releases, so no block may move:
+  // every client block keeps the latency of its lane's first block within
+  // half a block. A second trial loses bursts of cells at the far end's
+  // ingress, and the blocks after each burst keep the latency of those
+  // before the first, within the rounding.
+  //
+  // A release step of 40 cycles (569 sixteenths) lies past 7.5 P (565). It
+  // needs a tag step of 38 cycles and an update of the full step that
+  // takes the release two cycles later, which only some offsets allow. The
+  // lanes' LATENCY values therefore lie one core cycle (128/9 sixteenths)
+  // apart from 8003 on, each at such an offset.
+  localparam int  LATENCY_BASE   = 8003;
+  localparam int  LATENCY_PROBES = 500;
+  localparam int  PROBE_SKEW     = 5;
+  localparam real LATENCY_RUN_NS = 8000.0;
+  localparam int  BURSTS         = 12;
+  localparam real BURST_NS [BURSTS] = '{220.0, 300.0, 260.0, 330.0, 240.0, 280.0, 310.0, 230.0, 270.0, 320.0, 250.0, 290.0};
+
+  // The first update moves each offset in full, so traffic waits for it
+  task automatic servos_on(input int interval);
+    int  taken [LANES];
+    bit  waiting;
+    for (int lane = 0; lane < LANES; lane++) taken[lane] = responses_taken[lane];
+    reg_write_all(PROBE_INTERVAL, 32'(interval));
+    reg_write_all(CTRL, 32'd1);
+    config_sync();
+    do begin
+      @(negedge clk_core);
+      waiting = 1'b0;
+      for (int lane = 0; lane < LANES; lane++) if (responses_taken[lane] == taken[lane]) waiting = 1'b1;
+    end while (waiting);
+  endtask
+
+  // The probes stop and their last round trips end before the servos are
+  // disabled, because the bench's servo model takes the write of CTRL a few
+  // cycles ahead of the lanes
+  task automatic servos_off();
+    reg_write_all(PROBE_INTERVAL, 32'hFF_FFFF);
+    config_sync();
+    wait_ns(600.0);
+    reg_write_all(CTRL, 32'd0);
+    config_sync();
+  endtask
+
+  task automatic test_loopback_latency();
+    int updates [LANES];
+    loop_setup(32'd8000);
+    for (int lane = 0; lane < LANES; lane++) reg_write(4'(lane), LATENCY, 32'(LATENCY_BASE + (128 * lane + 4) / 9));
+    config_sync();
+    loop_probe_skew = PROBE_SKEW;
+    servos_on(LATENCY_PROBES);
+
+    // Servo updates
+    for (int lane = 0; lane < LANES; lane++) updates[lane] = responses_taken[lane];
+    watch_start(8'hFF);
+    traffic_start(8'hFF);
+    wait_ns(LATENCY_RUN_NS);
+    for (int lane = 0; lane < LANES; lane++) updates[lane] = responses_taken[lane] - updates[lane];
+    watch_steady("servo updates", longint'(RX_PERIOD * 500.0));
+    for (int lane = 0; lane < LANES; lane++)
+      if (updates[lane] < 10) fail($sformatf("lane %0d took %0d probe responses while its latency was watched", lane, updates[lane]));
+
+    // Bursts lost at the far end's ingress
+    watch_start(8'hFF, 1'b1);
+    wait_ns(1000.0);
+    for (int k = 0; k < BURSTS; k++) begin
+      watch_event(8'hFF);
+      credit_burst_stop(BURST_NS[k]);
+      wait_ns(300.0);
+    end
+    wait_ns(400.0);
+    traffic_stop();
+    drain(3000.0);
+    watch_judge("bursts lost", WATCH_ROUND, LOSS_BLOCKS);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (gap_cells[lane] < BURSTS)
+        fail($sformatf("lane %0d counted %0d sequence gaps over %0d bursts", lane, gap_cells[lane], BURSTS));
+      if (watch_gaps[lane] < BURSTS)
+        fail($sformatf("lane %0d lost blocks in %0d places over %0d bursts", lane, watch_gaps[lane], BURSTS));
+    end
+    servos_off();
+    loop_probe_skew = 0;
+    final_checks();
+  endtask
+
+  // ==========================================================================
+  // Test: startup_load
+  // ==========================================================================
+
+  // The start-up of the integration notes with every clock running. Every
+  // reset is held for 100 ns, and the receive resets stay low until the
+  // time of day is loaded, with a random value, 20 to 24 us after link-up.
+  // TX_START_LEVEL 16 is then written to every lane and the servos are
+  // enabled at the reset PROBE_INTERVAL, with the far end answering. Once
+  // every lane has taken its first response, the far end's cells arrive on
+  // time on every lane, 600 to 700 cycles before their release times, over
+  // STARTUP_TRAFFIC cycles of releases. The load changes no period measure,
+  // so no cell may be dropped at a transmit FIFO.
+  localparam int STARTUP_TRAFFIC = 20000;
+  localparam int STARTUP_LEAD    = 600;
+  localparam int STARTUP_SPREAD  = 100;
+
+  task automatic test_startup_load();
+    longint      load_cycle;
+    logic [39:0] value;
+    logic [39:0] first_due [LANES];
+    logic [39:0] due [LANES];
+    logic [39:0] lead [LANES];
+    real         step [LANES];
+    int          cells;
+    int          sent [LANES];
+    bit          busy;
+    logic [31:0] drops;
+
+    // Power-up again, with the receive resets kept low
+    fork
+      core_reset_assert();
+      for (int lane = 0; lane < LANES; lane++) begin
+        rx_rst_n[lane] = 1'b0;
+        tx_reset_assert(lane);
+      end
+    join
+    #(100.0);
+    for (int lane = 0; lane < LANES; lane++) tx_reset_release(lane);
+    core_reset_release();
+    wait_link_up();
+
+    // The time of day is loaded once, and the clients leave their resets
+    load_cycle = link_cycle + longint'((20000.0 + real'($urandom_range(0, 4000))) / CORE_PERIOD);
+    while (cycle < load_cycle) @(negedge clk_core);
+    value = {8'($urandom), $urandom};
+    tod_requests.push_back(value);
+    while (tod_jump_cycle < load_cycle) @(negedge clk_core);
+    note($sformatf("time of day loaded with %h in cycle %0d, %0.3f us after link-up",
+                   value, tod_jump_cycle, real'(tod_jump_cycle - link_cycle) * CORE_PERIOD / 1000.0));
+    for (int lane = 0; lane < LANES; lane++) rx_rst_n[lane] = 1'b1;
+
+    reg_write_all(TX_START_LEVEL, 32'd16);
+    far_end_answers = 1'b1;
+    servos_on(4096);
+    for (int lane = 0; lane < LANES; lane++) reg_expect(4'(lane), OFFSET_LO);
+
+    // Cells of the far end's 212.5 MHz clients over STARTUP_TRAFFIC cycles
+    // of releases, lane after lane five cycles apart. Each one is sent to
+    // arrive 600 to 700 cycles ahead of its release.
+    cells = int'(real'(STARTUP_TRAFFIC) * 128.0 / 9.0 / (7.0 * RX_PERIOD * 16.0)) + 2;
+    for (int lane = 0; lane < LANES; lane++) begin
+      first_due[lane] = tod_ahead(cycle + STARTUP_LEAD + STARTUP_SPREAD + 20 + 5 * lane);
+      due[lane] = first_due[lane];
+      lead[lane] = 40'(STARTUP_LEAD * 128 / 9);
+      step[lane] = 7.0 * rx_period[lane] * 16.0;
+      sent[lane] = 0;
+    end
+    do begin
+      @(negedge clk_core);
+      busy = 1'b0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (sent[lane] >= cells) continue;
+        busy = 1'b1;
+        if (!at_or_after(tod_now + lead[lane], due[lane])) continue;
+        far_cell(lane, due[lane] - servo_ofs[lane], cycle);
+        sent[lane]++;
+        due[lane] = first_due[lane] + 40'(longint'(real'(sent[lane]) * step[lane]));
+        lead[lane] = 40'((STARTUP_LEAD + $urandom_range(0, STARTUP_SPREAD)) * 128 / 9);
+      end
+    end while (busy);
+    drain(3000.0);
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      reg_read(4'(lane), TX_OVERFLOWS, drops);
+      if (drops != 0)
+        fail($sformatf("lane %0d dropped %0d cells at the transmit FIFO, of %0d sent on time after the load", lane, drops, sent[lane]));
+    end
+    note($sformatf("%0d cells sent on time to every lane over %0d cycles of releases", cells, STARTUP_TRAFFIC));
+    far_end_answers = 1'b0;
+    servos_off();
     final_checks();
   endtask
 
@@ -5157,6 +5383,8 @@ module ctu_top_tb;
         "workload", "aligned", "backpressure", "servo", "lane_reset", "credits", "core_reset",
         "tod_load", "errors", "lost_cell", "reset_all", "playout": watchdog_ns += 60000.0;
         "credit_zero", "credit_reads", "held_reads", "rx_reset_latency", "rx_resets", "start_levels", "due_pairs": watchdog_ns += 20000.0;
+        "loopback_latency": watchdog_ns += 30000.0;
+        "startup_load":     watchdog_ns += 60000.0;
         default: begin
           $display("BENCH FAIL unknown test %s", tests[i]);
           $finish;
@@ -5186,6 +5414,8 @@ module ctu_top_tb;
         "rx_resets":        test_rx_resets();
         "start_levels":     test_start_levels();
         "due_pairs":        test_due_pairs();
+        "loopback_latency": test_loopback_latency();
+        "startup_load":     test_startup_load();
         default: ;
       endcase
     end
