@@ -64,9 +64,9 @@
     ],
     "seconds": 20,
     "plusargs": [
-      "+test=basic,status,ingress",
+      "+test=basic",
       "+test=registers",
-      "+test=egress,fifo",
+      "+test=status,ingress,egress,fifo",
       "+test=servo",
       "+test=resets +verilator+rand+reset+2",
       "+test=start_loss,arrival_pause,arrival_pairs",

@@ -110,6 +110,7 @@ its record says otherwise. A dash means the stage did not produce the figure.
    93   ctu_top  global route       -92.2     -1,175    -12.9    0         -      8,329       r92_top_grt_flags.rst
    95   ctu_lane sign-off           +29.9     0.0       +5.3     0         0      4,108       r95_lane_release_step.rst
    96   ctu_top  global route       -227.3    -4,007    -21.2    0         -      8,634       r96_top_strip_cap.rst
+   97   ctu_lane sign-off           -85.5     -85.5     +1.7     0         0      4,137       r97_lane_reference.rst
    ==== ======== ================== ========= ========= ======== ========= ====== =========== ========================
 
 Run 8 was stopped in the sixth iteration of detailed routing; its DRC
@@ -310,6 +311,9 @@ run 93's top, was stopped and has no row. Run 95 is the lane of the
 release-step output by make to GDS, with its slew round, and its figures
 are those of the sign-off command. Run 96 is the top's global route stage
 of that RTL on run 95's lane views, with the strips capped at placement.
+Run 97 is the lane of the reference-following output by make to GDS, and
+its row gives the sign-off command's figures on its first final database,
+before the second slew round and ECO that the flow then gained.
 
 The top's area counts its own cells only; the eight lanes and sixteen macros
 are placed as blocks.

@@ -61,47 +61,67 @@ estimates.
 
 ## Status
 
-The design is **not signed off**. The current RTL (commit 41b4862) places
-each cell's block 0 on the transmit output by its release step, the time of
-day between successive accepted cells at the lane less seven `tx_clk`
-periods for each cell dropped at the full FIFO, in whole periods of
-`tx_clk`, which the lane measures against the time of day. Far-end pauses,
-receive resets, whole-cell losses and drops at the full FIFO therefore keep
-the run's latency (interface specification 5.2 and 6.1). Configuration reads
-are dropped at a full response queue only while `TX_CREDITS` is 0
-(interface specification 8).
+The design is **not signed off**. In the current RTL (commit 63a54fe, with
+its benches from commits fe6c086 to e759d9c) the transmit output of each
+lane places a cell's block 0 by its release step, the time of day between
+successive accepted cells less seven `tx_clk` periods for each cell dropped
+at the full FIFO, against a reference that follows the mean of the
+releases: each block 0 moves it a sixteenth of the way toward its own
+release. The spread of single releases and slews of the playout offset
+therefore hold no block, while far-end pauses, receive resets, whole-cell
+losses and drops at the full FIFO keep their length in whole blocks
+(interface specification 5.2 and 6.1). The lane measures the `tx_clk`
+period on its own count of the core clock, so a load of the time of day
+changes no measure, and a core or transmit reset restarts the measure, so
+a change of client rate in a transmit reset never leaves the old period in
+use. Configuration reads are dropped at a full response queue only while
+`TX_CREDITS` is 0 (interface specification 8).
 
-The lane of this RTL is built by `make` to GDS in run 95 (flow of commit
-41b4862) with no router marker, and the sign-off command signs it off:
-`SIGNOFF PASS`, 27 items passed, with the crossings of commit 65a7eeb
-(run 95, `--record`, which renewed the lane's row of `runs/signoff.csv`).
+The lane of this RTL is built by `make` in run 97 (flow of commit
+63a54fe): synthesis fits the locked outline (3,216.2 um2 against 3,223.9),
+the detailed route and the ECO's route end with no marker, and the
+sign-off command read its first final database with 22 items passed and
+two misses left by the slew round: one input path, `tod_time[31]` to
+`tod_q[31]_reg`, at -85.5 ps of setup at SS behind the round's hold
+buffers, with a 365 ps slew on the last one's input, and 14 clock pins at
+up to 71.8 ps at TT. The flow now runs a second slew round and a timing
+ECO on its extracted parasitics after the first (stages `6_3_fix` and
+`6_4_eco`); that build and its sign-off run are not finished. The power
+and IR items could not run on that read, because `[power]` named a bench
+run that the new grouping had merged; the configuration names `test=basic`
+again, which is a run of its own. The last lane signed off is that of run
+95 (RTL of commit 41b4862, before the mends above).
 
 The top of this RTL has not been laid out, so the design is not signed
-off and the top's part of the mends is checked by its bench only. Its
-global route stage on run 95's lane views (run 96, flow of commit 66bc9f5)
-ends at setup -227.3 ps and hold -21.2 ps on its estimate, too far from met
-to start the detailed route, which in any case takes longer than a working
-session (run 94, on the RTL of commit 7409e9e, was stopped after 4 h 44 min
-in iteration 11 at 53 markers). The last top with a finished detailed
+off and the top's part of the mends is checked by its bench only. The
+top's own RTL is unchanged since commit 41b4862; its last global route
+stage (run 96, flow of commit 66bc9f5, on run 95's lane views) ended at
+setup -227.3 ps and hold -21.2 ps on its estimate, too far from met to
+start the detailed route, which in any case takes longer than a working
+session (run 94, on the RTL of commit 7409e9e, was stopped after 4 h 44
+min in iteration 11 at 53 markers). The last top with a finished detailed
 route is that of run 81 (flow of commit 8d69361, RTL before commit
 82f3914), which ended with 4 router markers at the route's iteration cap
 and was never signed off. Figures name their run; each run's record in
 `runs/` names the commit it ran, and the figures of this README come from
-runs 18 to 96 there.
+runs 18 to 97 there.
 
 Closed:
 
-- Lane, current RTL: `SIGNOFF PASS` (run 95), 27 items passed: setup
-  +29.9 ps at SS and hold +5.3 ps at FF extracted, clock-pin slew 41.0 ps
-  at TT, IR drop 0.232%, lane bench 12 of 12 runs, coverage 100% of lines
-  and 274 of 275 branches, mutants 28 of 30 and 20 of 20 caught (survivors in the
-  table below), and the `rtl` item, which had been
-  a `tool:` row since run 89, passes. Synthesis fits the locked outline
-  (3,196.6 um2, placed at 58.11%).
-- RTL, benches, coverage and formal proofs at both levels (CI 12 of 12 on
-  commits 1f31f68, 8d5f049, d701cdb and b273a44, 13 of 13 at commits
-  b369776 and e47dfb6, 13 of 13 at commit 7409e9e, and 13 of 13 on the
-  current RTL at commits 94db465 and e0aa45e).
+- Lane of the RTL of commit 41b4862, before the current mends: `SIGNOFF
+  PASS` (run 95), 27 items passed: setup +29.9 ps at SS and hold +5.3 ps
+  at FF extracted, clock-pin slew 41.0 ps at TT, IR drop 0.232%.
+- Current RTL, by hand on this machine: the lane bench passes its twelve
+  runs in 7.4 s (four new runs and cases for cells on time with a spread
+  of three core cycles, losses among them, client rate changes, the period
+  after resets, loads of the time of day between cells, the long-step lag
+  and the period of before a transmit reset); the top bench passes its
+  twelve runs, with the new `loopback_latency` and `startup_load`, and
+  each new test fails on the RTL of commit ac37592. Lane mutants 29 of 30
+  and 20 of 20 caught (survivor 15 proved), lane coverage 649 of 649
+  lines and 286 of 287 branches, formal proofs 11 of 11 as expected. CI
+  passed 13 of 13 on commit e0aa45e (RTL before these mends) and has not
+  run on the current RTL.
   Mutant survivors without a test or proof are listed in the table below.
 - The top bench's `test=tod_load` failure on the current RTL was the
   bench's: its latest-release model counted a cell from a release older
@@ -229,12 +249,12 @@ simulation passes on both levels.
 | Item | State |
 |---|---|
 | RTL, both levels | complete; changed after the freeze at bd25d73 in 863e113 and c1be0b3, each naming its report |
-| Benches (`signoff --only lock,design,bench`) | lane 12 of 12 runs, top 12 of 12 runs (CI on commit e0aa45e); `tb/run_bench.sh` with its probes passes the lane (CI); for the top its twelve runs pass, and it fails its 40 s budget at 51.0 s (known weaknesses) |
-| Mutants | lane 28 of 30 and 20 of 20 (CI on commit e0aa45e and run 95); survivor 15 (`continue_cell`) is proved to change no output (`tests/formal/`); survivor 30 (`renewed_taken` of `lane_tx_period` without its reset) is proved to pass each renewed period to the transmit side with the same value and at most two `tx_clk` edges early, and to leave `period_valid` and `cell_time` alone (`tests/formal/period_renew_mutant`), a timing that interface specification 6.1 does not fix; that it never changes a port is not proven. Top 29 of 30 and 20 of 20 (CI on commit e0aa45e, whose `core_reset` checks kill the earlier survivors 29 and 106); survivor 17 (lane 1's odd macro write enable at 1) is covered by the proof `playout_odd_write_mutant` |
-| Coverage, in CI | lane 100% of lines and 274 of 275 branches (the `else` of a period measure of 8 ns or more in `lane_tx_period` is not reached); top 99.75% of lines and 484 of 486 branches, misses in `top_config` (its state default and the drop counter's top bit) (CI on commit e0aa45e) |
+| Benches (`signoff --only lock,design,bench`) | lane 11 of 11 runs, top 12 of 12 runs (by hand on the current RTL); `tb/run_bench.sh` with its probes passes the lane; for the top its twelve runs pass, and it fails its 40 s budget at 64.4 s (known weaknesses) |
+| Mutants | lane 29 of 30 and 20 of 20 (by hand on the current RTL); survivor 15 (`continue_cell`) is proved to change no output (`tests/formal/unpack_continue_mutant`). Top 29 of 30 and 20 of 20 (CI on commit e0aa45e); survivor 17 (lane 1's odd macro write enable at 1) is covered by the proof `playout_odd_write_mutant` |
+| Coverage | lane 100% of lines (649) and 286 of 287 branches, the `else` of a period measure of 8 ns or more in `lane_tx_period` not reached (by hand on the current RTL); top 99.75% of lines and 484 of 486 branches, misses in `top_config` (its state default and the drop counter's top bit) (CI on commit e0aa45e) |
 | Murphi models (`make model`) | 6 of 6 expected outcomes |
-| Lane, current design | `SIGNOFF PASS` (run 95, RTL of commit 41b4862, crossings of commit 65a7eeb): 27 items pass |
-| Top, current design | global route stage on run 95's lane views (run 96: no overflow, setup -227.3 ps and hold -21.2 ps on its estimate); no detailed route; on the RTL of commit 7409e9e the detailed route was stopped at 53 markers in iteration 11 without a database (run 94); the RTL before commit 82f3914 was detail-routed (runs 71 and 81) |
+| Lane, current design | run 97 routed with no marker; its first final read 22 items passed, setup -85.5 ps on one input path and clock-pin slew 71.8 ps at TT; the second slew round and ECO are not finished. Last signed off: run 95 (RTL of commit 41b4862), 27 items |
+| Top, current design | not laid out on the current lane; global route stage of the top's RTL, unchanged since commit 41b4862, on run 95's lane views (run 96: no overflow, setup -227.3 ps and hold -21.2 ps on its estimate); no detailed route; on the RTL of commit 7409e9e the detailed route was stopped at 53 markers in iteration 11 without a database (run 94); the RTL before commit 82f3914 was detail-routed (runs 71 and 81) |
 | `signoff run --early` | passes on the placed lane and on the top's synthesized netlist (CI on commit 1f31f68) |
 | Own checks | lane hold tally 4.86%, SLVT 4.76%, RTL equivalence (6,551 register pairs, synthesized and final netlists), floorplan, scan shift (chains of 4,425, 1,887 and 194 flops) and clock slew pass (run 95); flat timing fails on run 65's top (run 67); the top's checks and those that read both levels need the signed-off top |
 | Hand-off views | written only for the design before commit 863e113 |
@@ -268,23 +288,29 @@ simulation passes on both levels.
   covered by reading the RTL only.
 - The top's scan shift runs in Verilator, which has two states, so an
   unknown value on a top chain reads as 0 or 1 there.
-- The lane's synthesized area (3,196.6 um2, run 95) is 27 um2 below the
+- The lane's synthesized area (3,216.2 um2, run 97) is 7.7 um2 below the
   size at which the flow's floorplan would grow the outline past its locked
   limit. The lane is mapped with ABC's default script for that reason; the
   flow's delay script gives 21 ps more slack before placement and 87 um2
-  more area. Further lane logic needs area found elsewhere.
-- The output places each cell by its release step, so it keeps the run's
-  latency only while the release spread between two successive cells, plus
-  the period's error over the step, stays below half a block (interface
-  specification 6.1). After a step of 2.048 us or more, such as a far-end
-  outage, it holds the next cell as at a start, within two blocks of the
+  more area (run 95). Further lane logic needs area found elsewhere.
+- The output's reference follows the mean of the releases over about 16
+  cells, so a cell on time moves the output by a block only where its
+  release lies half a block or more after that mean, or, in the cells just
+  after the reference restarts, 5/8 of a block or more after the release
+  it restarted on (interface specification 6.1). Releases that spread over
+  less than 3/8 of a block meet this in any order; a wider random spread
+  meets it only while the mean stays near its middle, as in the bench's
+  runs. After a step of 2.048 us or more, such as a far-end outage, the
+  output holds the next cell as at a start, within two blocks of the
   start's latency and not exactly.
-- An offset slew moves the output only where it changes a release step by
-  half a block or more, so the transmit FIFO takes up slower slews and its
-  level drifts with the applied offset until a restart.
-- Until the lane has measured the `tx_clk` period, about 70 cycles after
-  the core reset, cells are sent without a hold, and a load of the time of
-  day spoils the measure for up to 2,048 `tx_clk` cycles.
+- After a core or transmit reset the lane knows the `tx_clk` period only
+  from its first measure, within 80 `tx_clk` cycles, and cells sent
+  before then are not held, so a far-end loss or pause in that time does
+  not keep its length. A load of the time of day between two accepted
+  cells adds the load's step to the later one's release step, modulo 2^16
+  sixteenths of a ns, or makes that step long (interface specification
+  6.1), so a load during traffic holds that cell by a wrong number of
+  slots.
 - The lane's slew round (`flow/fix.tcl`) repairs hold while the nets it
   creates have no parasitics, so its 20 ps margin comes from run 90's
   outcome (6 ps left -7.3 ps after the route) and is not derived. In run
@@ -292,10 +318,26 @@ simulation passes on both levels.
   against that margin on its estimate, and the extracted route held +5.3
   ps.
 - `tb/run_bench.sh top` passes all twelve runs with the release probe,
-  but their times add up to 51.0 to 55.6 s against the script's budget of
-  40 s, so the script fails on time; the sign-off bench, which leaves the
-  probe out, passes. The probe takes each cell's
-  release step (`cell_info`) from `lane_tx_unpack` as given.
+  but their times add up to 64.4 s against the script's budget of 40 s,
+  so the script fails on time; the sign-off bench, which leaves the probe
+  out, passes. The probe takes each cell's release step (`cell_info`) from
+  `lane_tx_unpack` as given.
+- The lane bench's `stale_period` places a cell in the one core cycle in
+  which the lane's core side knows the new `tx_clk` period and its output
+  does not yet, which rests on the lane's own crossing timing (first
+  measure ending on `tx_clk` edge 74 after a transmit reset, the output
+  taking the period on edge 77) that interface specification 6.1 does not
+  fix. A retimed crossing fails the test through its guards, not silently.
+- The top bench's `loopback_latency` reaches full `SLEW_STEP` updates by
+  delaying every second probe response by five cycles, and its lanes'
+  lags reach 31 sixteenths of a ns against a half block of 37.6, so its
+  margin is thin. It has no random element, so seeds do not vary it.
+- After a core reset the lane's first period mark comes nine `tx_clk`
+  cycles after its transmit side leaves reset, because the transmit
+  reset, one register behind, loads the mark count with its own start
+  value first, so the period is known about 75 cycles after a core reset
+  where the RTL's comment in `lane_tx_period` says 65 and the RTL before
+  commit 63a54fe took 67. Interface specification 6.1 gives 80.
 - The top's global route of run 93 ends at setup -92.2 ps on paths from
   `u_clock_reset.east_reset_n_reg` to lane 0's configuration gate and the
   time-of-day registers. The stage's report shows the register's net
