@@ -21,9 +21,9 @@ module lane_tx_period (
   // ------------------------------------------------------------------------
   // Transmit marks
   // ------------------------------------------------------------------------
-  // Bit 5 rises once every 64 cycles, the first time one cycle after a core
-  // reset and eight cycles after a transmit reset, by when the core side has
-  // seen the transmit reset end
+  // Bit 5 rises once every 64 cycles, the first time eight cycles after the
+  // transmit reset ends, by when the core side has seen it end. After a core
+  // reset the transmit reset, one register behind, loads its start too.
   logic [5:0] tx_count;
 
   always_ff @(posedge tx_clk) begin
@@ -60,7 +60,7 @@ module lane_tx_period (
   // ------------------------------------------------------------------------
   // The span from the window's first mark covers 64 n periods after n more
   // marks. The period is taken at n = 1, 2, 4 and so on to 32, so that a
-  // first figure is known 65 cycles after the first mark and is good to one
+  // first figure is known 64 cycles after the first mark and is good to one
   // core cycle in 2,048 from the 32nd mark on. The window then starts again
   // and the period is renewed every 32 marks. A period of 8 ns or more leaves
   // it unknown. A transmit reset leaves it unknown and starts the measure

@@ -85,9 +85,9 @@ module lane_tx_unpack (
   // time lost at the far end keeps its length. The step is long when it is
   // 2^15 sixteenths or more, or when bit 15 of the time has changed twice
   // since the last accepted cell. The step is known from a cell accepted
-  // while the period was known, until the period is next unknown (after a
-  // transmit reset or a load of the time of day); otherwise it is 0 and
-  // holds nothing.
+  // while the period was known, until the period is next unknown, which
+  // only a core or transmit reset makes it; otherwise it is 0 and holds
+  // nothing.
   logic [15:0] step_base;
   logic        base_known;
   logic [15:0] step;

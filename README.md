@@ -335,9 +335,9 @@ simulation passes on both levels.
 - After a core reset the lane's first period mark comes nine `tx_clk`
   cycles after its transmit side leaves reset, because the transmit
   reset, one register behind, loads the mark count with its own start
-  value first, so the period is known about 75 cycles after a core reset
-  where the RTL's comment in `lane_tx_period` says 65 and the RTL before
-  commit 63a54fe took 67. Interface specification 6.1 gives 80.
+  value first, so the period is known about 75 cycles after a core reset,
+  where the RTL before commit 63a54fe took 67. Interface specification 6.1
+  gives 80.
 - The top's global route of run 93 ends at setup -92.2 ps on paths from
   `u_clock_reset.east_reset_n_reg` to lane 0's configuration gate and the
   time-of-day registers. The stage's report shows the register's net
