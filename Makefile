@@ -175,9 +175,10 @@ $(LANE)/6_2_fix.stamp: $(LANE)/6_1_eco.stamp FORCE
 # routed wires. Each runs its steps in a folder of its own, where its input
 # stands under the name that the scripts read.
 $(LANE)/6_3_fix.stamp: $(LANE)/6_2_fix.stamp FORCE
-	$(call stage,$(LANE)/6_2_fix.odb $(LANE_FIX_FLOW) $(LANE_SDC),,\
+	$(call stage,$(LANE)/6_2_fix.odb $(LANE_FIX_FLOW) flow/ctu_lane/twins.tcl $(LANE_SDC),,\
 	  rm -rf $(LANE)/fix2; mkdir -p $(LANE)/fix2/reports; \
-	  ln -s ../6_2_fix.odb $(LANE)/fix2/6_1_eco.odb; \
+	  TWIN_SOURCE=$(LANE)/6_2_fix.odb TWIN_TARGET=$(LANE)/fix2/6_1_eco.odb TWIN_ROUND=1 \
+	    $(OPENROAD) flow/ctu_lane/twins.tcl 2>&1 | tee $(LANE)/logs/6_3_fix_twins.log > /dev/null; \
 	  for step in extract repair; do \
 	    LANE_BUILD_DIR=$(LANE)/fix2 ECO_LEVEL=ctu_lane FIX_STEP=$$step $(OPENROAD) flow/fix.tcl 2>&1 | tee $(LANE)/logs/6_3_fix_$$step.log > /dev/null; \
 	  done; \
