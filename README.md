@@ -61,8 +61,9 @@ estimates.
 
 ## Status
 
-The design is **not signed off**. In the current RTL (commit 63a54fe, with
-its benches from commits fe6c086 to e759d9c) the transmit output of each
+The design is **not signed off**. In the current RTL (the logic of commit
+63a54fe, whose comments commit 194e043 corrects, with its benches from
+commits fe6c086 to 7efb002) the transmit output of each
 lane places a cell's block 0 by its release step, the time of day between
 successive accepted cells less seven `tx_clk` periods for each cell dropped
 at the full FIFO, against a reference that follows the mean of the
@@ -79,18 +80,19 @@ use. Configuration reads are dropped at a full response queue only while
 
 The lane of this RTL is built by `make` in run 97 (flow of commit
 63a54fe): synthesis fits the locked outline (3,216.2 um2 against 3,223.9),
-the detailed route and the ECO's route end with no marker, and the
-sign-off command read its first final database with 22 items passed and
-two misses left by the slew round: one input path, `tod_time[31]` to
-`tod_q[31]_reg`, at -85.5 ps of setup at SS behind the round's hold
-buffers, with a 365 ps slew on the last one's input, and 14 clock pins at
-up to 71.8 ps at TT. The flow now runs a second slew round and a timing
+and the detailed route and the ECO's route end with no marker. The
+sign-off command read its first final database with 22 items passed; it
+failed the slack, electrical and clocks items on what the slew round left
+(one input path, `tod_time[31]` to `tod_q[31]_reg`, at -85.5 ps of setup
+at SS behind the round's hold buffers, with a 365 ps slew on the last
+one's input, and 14 clock pins at up to 71.8 ps at TT), the record item on
+those figures, and could not run the power and IR items, because their
+workload, `test=basic`, had been merged into another bench run; it is a
+run of its own again. The flow now runs a second slew round and a timing
 ECO on its extracted parasitics after the first (stages `6_3_fix` and
-`6_4_eco`); that build and its sign-off run are not finished. The power
-and IR items could not run on that read, because `[power]` named a bench
-run that the new grouping had merged; the configuration names `test=basic`
-again, which is a run of its own. The last lane signed off is that of run
-95 (RTL of commit 41b4862, before the mends above).
+`6_4_eco`, from commit ab6759b); that build and its sign-off run are not
+finished. The last lane signed off is that of run 95 (RTL of commit
+41b4862, before the mends above).
 
 The top of this RTL has not been laid out, so the design is not signed
 off and the top's part of the mends is checked by its bench only. The
@@ -118,8 +120,10 @@ Closed:
   and the period of before a transmit reset); the top bench passes its
   twelve runs, with the new `loopback_latency` and `startup_load`, and
   each new test fails on the RTL of commit ac37592. Lane mutants 29 of 30
-  and 20 of 20 caught (survivor 15 proved), lane coverage 649 of 649
-  lines and 286 of 287 branches, formal proofs 11 of 11 as expected. CI
+  and 20 of 20 caught (survivor 15 proved), top mutants 29 of 30 and 19
+  of 20 (one survivor without a test, in the table below), lane coverage
+  649 of 649 lines and 286 of 287 branches, formal proofs 11 of 11 as
+  expected. CI
   passed 13 of 13 on commit e0aa45e (RTL before these mends) and has not
   run on the current RTL.
   Mutant survivors without a test or proof are listed in the table below.
@@ -250,7 +254,7 @@ simulation passes on both levels.
 |---|---|
 | RTL, both levels | complete; changed after the freeze at bd25d73 in 863e113 and c1be0b3, each naming its report |
 | Benches (`signoff --only lock,design,bench`) | lane 11 of 11 runs, top 12 of 12 runs (by hand on the current RTL); `tb/run_bench.sh` with its probes passes the lane; for the top its twelve runs pass, and it fails its 40 s budget at 64.4 s (known weaknesses) |
-| Mutants | lane 29 of 30 and 20 of 20 (by hand on the current RTL); survivor 15 (`continue_cell`) is proved to change no output (`tests/formal/unpack_continue_mutant`). Top 29 of 30 and 20 of 20 (CI on commit e0aa45e); survivor 17 (lane 1's odd macro write enable at 1) is covered by the proof `playout_odd_write_mutant` |
+| Mutants | lane 29 of 30 and 20 of 20 (by hand on the current RTL); survivor 15 (`continue_cell`) is proved to change no output (`tests/formal/unpack_continue_mutant`). Top 29 of 30 and 19 of 20 (by hand on the current RTL); survivor 17 (lane 1's odd macro write enable at 1) is covered by the proof `playout_odd_write_mutant`; control survivor 107 (lane 2's `renewed` toggle in `lane_tx_period` inverted, which after a core reset hands the transmit side the period measured before it) has no test yet |
 | Coverage | lane 100% of lines (649) and 286 of 287 branches, the `else` of a period measure of 8 ns or more in `lane_tx_period` not reached (by hand on the current RTL); top 99.75% of lines and 484 of 486 branches, misses in `top_config` (its state default and the drop counter's top bit) (CI on commit e0aa45e) |
 | Murphi models (`make model`) | 6 of 6 expected outcomes |
 | Lane, current design | run 97 routed with no marker; its first final read 22 items passed, setup -85.5 ps on one input path and clock-pin slew 71.8 ps at TT; the second slew round and ECO are not finished. Last signed off: run 95 (RTL of commit 41b4862), 27 items |
