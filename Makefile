@@ -166,45 +166,12 @@ $(LANE)/6_2_fix.stamp: $(LANE)/6_1_eco.stamp FORCE
 	  done; \
 	  mv $(LANE)/fix/6_1_eco.odb $(LANE)/6_2_fix.odb)
 
-# Second slew round and timing ECO. The slew round repairs hold on nets
-# without parasitics, and its buffers can cost setup that only the extracted
-# wires show; its split clock leaves can also still be slow once routed (run
-# 97: an input path at -85.5 ps, and 14 clock pins at up to 71.8 ps at TT).
-# A second slew round runs on the first one's result, and a timing ECO on
-# the extracted parasitics of the second follows, so the last repair sees
-# routed wires. Each runs its steps in a folder of its own, where its input
-# stands under the name that the scripts read.
-$(LANE)/6_3_fix.stamp: $(LANE)/6_2_fix.stamp FORCE
-	$(call stage,$(LANE)/6_2_fix.odb $(LANE_FIX_FLOW) flow/ctu_lane/twins.tcl $(LANE_SDC),,\
-	  rm -rf $(LANE)/fix2; mkdir -p $(LANE)/fix2/reports; \
-	  TWIN_SOURCE=$(LANE)/6_2_fix.odb TWIN_TARGET=$(LANE)/fix2/6_1_eco.odb TWIN_ROUND=1 \
-	    $(OPENROAD) flow/ctu_lane/twins.tcl 2>&1 | tee $(LANE)/logs/6_3_fix_twins.log > /dev/null; \
-	  for step in extract repair; do \
-	    LANE_BUILD_DIR=$(LANE)/fix2 ECO_LEVEL=ctu_lane FIX_STEP=$$step $(OPENROAD) flow/fix.tcl 2>&1 | tee $(LANE)/logs/6_3_fix_$$step.log > /dev/null; \
-	  done; \
-	  ln -s 6_2_fix_repair.odb $(LANE)/fix2/6_1_eco_shift.odb; \
-	  for step in access route; do \
-	    LANE_BUILD_DIR=$(LANE)/fix2 ECO_LEVEL=ctu_lane ECO_STEP=$$step $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LANE)/logs/6_3_fix_$$step.log > /dev/null; \
-	  done; \
-	  cp $(LANE)/fix2/6_1_eco.odb $(LANE)/6_3_fix.odb)
-
-$(LANE)/6_4_eco.stamp: $(LANE)/6_3_fix.stamp FORCE
-	$(call stage,$(LANE)/6_3_fix.odb $(LANE_ECO_FLOW) $(LANE_SDC),,\
-	  rm -rf $(LANE)/eco2; mkdir -p $(LANE)/eco2/reports; \
-	  ln -s ../6_3_fix.odb $(LANE)/eco2/6_3_fix.odb; \
-	  for step in extract func shift access route; do \
-	    LANE_BUILD_DIR=$(LANE)/eco2 ECO_LEVEL=ctu_lane ECO_SOURCE=6_3_fix ECO_STEP=$$step $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LANE)/logs/6_4_eco_$$step.log > /dev/null; \
-	  done; \
-	  cp $(LANE)/eco2/6_1_eco.odb $(LANE)/6_4_eco.odb)
-
-# The final reports come from the ECO's report step on its own result
-$(LANE)/6_final.stamp: $(LANE)/6_4_eco.stamp FORCE
-	$(call stage,$(LANE)/6_4_eco.odb $(LANE_ECO_FLOW) $(LANE_SDC),,\
+$(LANE)/6_final.stamp: $(LANE)/6_2_fix.stamp FORCE
+	$(call stage,$(LANE)/6_2_fix.odb $(LANE_FIX_FLOW) $(LANE_SDC),,\
 	  for mode in func shift; do \
-	    LANE_BUILD_DIR=$(LANE)/eco2 ECO_LEVEL=ctu_lane ECO_SOURCE=6_3_fix ECO_STEP=report REPORT_MODE=$$mode $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LANE)/logs/6_report_$$mode.log > /dev/null; \
+	    ECO_LEVEL=ctu_lane FIX_STEP=report REPORT_MODE=$$mode $(OPENROAD) flow/fix.tcl 2>&1 | tee $(LANE)/logs/6_report_$$mode.log > /dev/null; \
 	  done; \
-	  cp $(LANE)/eco2/reports/6_final* $(LANE)/reports/; \
-	  cp $(LANE)/6_4_eco.odb $(LANE)/6_final.odb.partial; \
+	  cp $(LANE)/6_2_fix.odb $(LANE)/6_final.odb.partial; \
 	  mv $(LANE)/6_final.odb.partial $(LANE)/6_final.odb)
 
 # GDS streamed by KLayout with the kit's layer map and cells kept as

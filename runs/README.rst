@@ -312,8 +312,9 @@ release-step output by make to GDS, with its slew round, and its figures
 are those of the sign-off command. Run 96 is the top's global route stage
 of that RTL on run 95's lane views, with the strips capped at placement.
 Run 97 is the lane of the reference-following output by make to GDS, and
-its row gives the sign-off command's figures on its first final database,
-before the second slew round and ECO that the flow then gained.
+its row gives the sign-off command's figures on its final database; a
+second slew round and ECO tried after it made timing worse and were taken
+out of the flow again.
 
 The top's area counts its own cells only; the eight lanes and sixteen macros
 are placed as blocks.

@@ -88,10 +88,28 @@ Hold held +1.7 ps at FF. The other items pass, among them ``crossings``
 4 Second slew round and ECO
 ===========================
 
-The flow gains two stages after the slew round: a second slew round on its
-result (``6_3_fix``), which splits the leaves still over the clock target
-on the routed wires, and a timing ECO (``6_4_eco``) on the extracted
-parasitics of that round's route, which repairs setup by sizing and hold
-to the ECO's margin. The final reports come from the ECO's report step.
-This build was started after the sign-off run above and had not finished
-when this record was written.
+Commit ab6759b added two stages after the slew round: a second slew round
+on its result (``6_3_fix``) and the ECO's steps on that round's extracted
+parasitics (``6_4_eco``). ``fix.tcl`` names each clock twin after its leaf
+buffer and net, so the second round first stopped at ``fix.tcl`` line 289
+when ``dbInst_create`` met the first round's twin and returned NULL;
+``flow/ctu_lane/twins.tcl`` then renamed the first round's twins ahead of
+it. The second round read 14 clock pins over 60 ps (worst 71.8 ps) and one
+data pin over its limit, split ``clknet_leaf_1_clk_core_regs`` again (16 of
+19 sinks), added 494 hold buffers before its buffer limit (RSZ-0060), and
+its route took 43 min and ended with no marker. The ECO then read::
+
+   func before the ECO: setup -38.8 ps, hold -32.6 ps, 0 pins over the slew limit, 0 over the capacitance limit
+
+and its setup repair stopped on its first move::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_tx_period.span\[7\]_reg/QN' and net '_01189_' at grid (4275, 1425): found route to 1 pins, expected 5
+
+The ECO's setup repair skips buffering and cloning because they fail on
+routed nets, but OpenROAD's move sequence starts with ``UnbufferMove``,
+which fails the same way. The second round's hold buffers, placed on
+estimates without parasitics, had cost setup on 16 endpoints, as the first
+round's had on one. The two stages were taken out again and the flow is
+that of commit 63a54fe; ``twins.tcl`` stays in the tree, outside the
+build. Not tried: a repair limited to sizing and swaps on the first final
+database, and a slew round whose hold repair reads the routed parasitics.

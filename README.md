@@ -88,11 +88,17 @@ at SS behind the round's hold buffers, with a 365 ps slew on the last
 one's input, and 14 clock pins at up to 71.8 ps at TT), the record item on
 those figures, and could not run the power and IR items, because their
 workload, `test=basic`, had been merged into another bench run; it is a
-run of its own again. The flow now runs a second slew round and a timing
-ECO on its extracted parasitics after the first (stages `6_3_fix` and
-`6_4_eco`, from commit ab6759b); that build and its sign-off run are not
-finished. The last lane signed off is that of run 95 (RTL of commit
-41b4862, before the mends above).
+run of its own again. A second slew round on that result, followed by the
+ECO's steps on its extracted parasitics (stages `6_3_fix` and `6_4_eco`
+of commit ab6759b, with `flow/ctu_lane/twins.tcl` to rename the first
+round's clock twins), made it worse: after the second round's 494 hold
+buffers the ECO read setup -38.8 ps (16 endpoints) and hold -32.6 ps, and
+its setup repair stopped on RSZ-0074 when its unbuffering move met a
+routed net. The flow is back at the stages of commit 63a54fe, which end at
+the first final database above; `twins.tcl` stays in the tree, outside the
+build. The lane of the current RTL is therefore not signed off. The last
+lane signed off is that of run 95 (RTL of commit 41b4862, before the mends
+above).
 
 The top of this RTL has not been laid out, so the design is not signed
 off and the top's part of the mends is checked by its bench only. The
@@ -257,7 +263,7 @@ simulation passes on both levels.
 | Mutants | lane 29 of 30 and 20 of 20 (by hand on the current RTL); survivor 15 (`continue_cell`) is proved to change no output (`tests/formal/unpack_continue_mutant`). Top 29 of 30 and 19 of 20 (by hand on the current RTL); survivor 17 (lane 1's odd macro write enable at 1) is covered by the proof `playout_odd_write_mutant`; control survivor 107 (lane 2's `renewed` toggle in `lane_tx_period` inverted, which after a core reset hands the transmit side the period measured before it) has no test yet |
 | Coverage | lane 100% of lines (649) and 286 of 287 branches, the `else` of a period measure of 8 ns or more in `lane_tx_period` not reached (by hand on the current RTL); top 99.75% of lines and 484 of 486 branches, misses in `top_config` (its state default and the drop counter's top bit) (CI on commit e0aa45e) |
 | Murphi models (`make model`) | 6 of 6 expected outcomes |
-| Lane, current design | run 97 routed with no marker; its first final read 22 items passed, setup -85.5 ps on one input path and clock-pin slew 71.8 ps at TT; the second slew round and ECO are not finished. Last signed off: run 95 (RTL of commit 41b4862), 27 items |
+| Lane, current design | run 97 routed with no marker; the sign-off command read 22 items passed, setup -85.5 ps on one input path and clock-pin slew 71.8 ps at TT (not signed off); a second slew round and ECO made it worse and were taken out of the flow. Last signed off: run 95 (RTL of commit 41b4862), 27 items |
 | Top, current design | not laid out on the current lane; global route stage of the top's RTL, unchanged since commit 41b4862, on run 95's lane views (run 96: no overflow, setup -227.3 ps and hold -21.2 ps on its estimate); no detailed route; on the RTL of commit 7409e9e the detailed route was stopped at 53 markers in iteration 11 without a database (run 94); the RTL before commit 82f3914 was detail-routed (runs 71 and 81) |
 | `signoff run --early` | passes on the placed lane and on the top's synthesized netlist (CI on commit 1f31f68) |
 | Own checks | lane hold tally 4.86%, SLVT 4.76%, RTL equivalence (6,551 register pairs, synthesized and final netlists), floorplan, scan shift (chains of 4,425, 1,887 and 194 flops) and clock slew pass (run 95); flat timing fails on run 65's top (run 67); the top's checks and those that read both levels need the signed-off top |
