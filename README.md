@@ -23,8 +23,8 @@ lane signed off by the command in run 56 at commit 0664b71, the top
 detail-routed by `make` from the flow of commit 8d69361 in run 81, read by
 the sign-off command before its ECO, and both levels read flat in run 67
 on the top of run 65, flow of commit 1a2689b). The second gives the lane
-of the current RTL (run 95); the top of the current RTL has no routed
-figure yet.
+of the RTL before the current mends (run 95) and of the current RTL (run
+97); the top of the current RTL has no routed figure yet.
 
 | Target | Limit | Design of bd25d73, routed | RTL before 82f3914 and 7e79d80 | Runs |
 |---|---|---|---|---|
@@ -48,16 +48,16 @@ figure yet.
 The top's figures rest on the typical-only model of the SRAM macro and are
 estimates.
 
-| Target | Limit | Lane of the current RTL, run 95 (`SIGNOFF PASS`) |
-|---|---|---|
-| clk_core period | 888 ps | +29.9 ps setup at SS, extracted (sign-off run; worst path `u_tx_period.marks[4]_reg` to `scan_out[0]`) |
-| lane size | 24,000 cells planned | 19,540 synthesized (sign-off figure), 23,320 routed (the SLVT check's count) |
-| lane utilization, placed | 58% | 58.11% (own floorplan check) |
-| hold buffers | 8% | 4.86% (own check) |
-| SLVT cells | at most 25% | 4.76% (own check) |
-| static IR drop | 0.5% | 0.232% (VDD), 0.227% (VSS) |
-| clock-pin slew and clocks item | at most 60 ps at TT | 41.0 ps; clocks item passes (16 of 16) |
-| setup and hold, extracted, both modes | 0 ps | met; worst hold +5.3 ps at FF (shift), +6.5 ps at FF (func) |
+| Target | Limit | Lane of the RTL of 41b4862, run 95 (`SIGNOFF PASS`) | Lane of the current RTL, run 97 (not signed off) |
+|---|---|---|---|
+| clk_core period | 888 ps | +29.9 ps setup at SS, extracted (sign-off run; worst path `u_tx_period.marks[4]_reg` to `scan_out[0]`) | -85.5 ps at SS on one input path, `tod_time[31]` to `tod_q[31]_reg`, behind the slew round's hold buffers; every other endpoint met, the worst output path +29.7 ps (sign-off run) |
+| lane size | 24,000 cells planned | 19,540 synthesized (sign-off figure), 23,320 routed (the SLVT check's count) | 19,913 synthesized (sign-off figure), 23,813 routed (the SLVT check's count) |
+| lane utilization, placed | 58% | 58.11% (own floorplan check) | 58.44% (own floorplan check) |
+| hold buffers | 8% | 4.86% (own check) | 4.85% (own check) |
+| SLVT cells | at most 25% | 4.76% (own check) | 6.29% (own check) |
+| static IR drop | 0.5% | 0.232% (VDD), 0.227% (VSS) | not measured: the power and IR items could not run (section Status) |
+| clock-pin slew and clocks item | at most 60 ps at TT | 41.0 ps; clocks item passes (16 of 16) | 71.8 ps at `ofs_value[10]_reg`, 14 pins over; clocks item fails (14 of 16) |
+| setup and hold, extracted, both modes | 0 ps | met; worst hold +5.3 ps at FF (shift), +6.5 ps at FF (func) | setup as above; hold met, worst +1.7 ps at FF |
 
 ## Status
 
@@ -140,12 +140,11 @@ Closed:
   `lane_tx_out` showed the RTL holding the late cell to the wait of the
   block 0 before it, as interface specification 6.1 says (commit
   254e10d).
-- The lane's own checks on run 95: hold tally (4.86%), SLVT share
-  (4.76%), floorplan (8 checks), scan shift (three chains of 4,425, 1,887
-  and 194 flops), RTL equivalence register by register against the
-  synthesized and final netlists, and clock slew pass. The clock tree, IR share,
-  reset and flat timing checks need the top's sign-off run and fail
-  without it.
+- The lane's own checks on run 97 (current RTL): hold tally (4.85%), SLVT
+  share (6.29%), floorplan (8 checks), scan shift (three chains of 4,430,
+  1,887 and 194 flops) and RTL equivalence register by register against
+  the synthesized and final netlists pass. The clock tree, IR share, reset
+  and flat timing checks need the top's sign-off run and fail without it.
 - Top, on the make-built route of run 71: placement, grid, macros, LVS,
   parasitics, routing (no marker) and IR (0.81% on VSS, 1.12% with the
   lane against 3%) pass.
@@ -254,7 +253,7 @@ time-of-day banks are kept (flat setup -100.4 ps). Both benches pass, the
 lane change is proven equivalent with `scan_mode` at 0, and the reset
 simulation passes on both levels.
 
-![Routed lane of run 95 (`SIGNOFF PASS`): cells coloured by unit (transmit FIFO blue, ingress buffer green, servo yellow, cell transmitter cyan), clock cells red, M5 and M6 straps](runs/ctu_lane_route.png)
+![Routed lane of run 97, current RTL, not signed off: cells coloured by unit (transmit FIFO blue, ingress buffer green, servo yellow, cell transmitter cyan), clock cells red, M5 and M6 straps](runs/ctu_lane_route.png)
 
 | Item | State |
 |---|---|
@@ -266,7 +265,7 @@ simulation passes on both levels.
 | Lane, current design | run 97 routed with no marker; the sign-off command read 22 items passed, setup -85.5 ps on one input path and clock-pin slew 71.8 ps at TT (not signed off); a second slew round and ECO made it worse and were taken out of the flow. Last signed off: run 95 (RTL of commit 41b4862), 27 items |
 | Top, current design | not laid out on the current lane; global route stage of the top's RTL, unchanged since commit 41b4862, on run 95's lane views (run 96: no overflow, setup -227.3 ps and hold -21.2 ps on its estimate); no detailed route; on the RTL of commit 7409e9e the detailed route was stopped at 53 markers in iteration 11 without a database (run 94); the RTL before commit 82f3914 was detail-routed (runs 71 and 81) |
 | `signoff run --early` | passes on the placed lane and on the top's synthesized netlist (CI on commit 1f31f68) |
-| Own checks | lane hold tally 4.86%, SLVT 4.76%, RTL equivalence (6,551 register pairs, synthesized and final netlists), floorplan, scan shift (chains of 4,425, 1,887 and 194 flops) and clock slew pass (run 95); flat timing fails on run 65's top (run 67); the top's checks and those that read both levels need the signed-off top |
+| Own checks | on run 97 (current RTL): lane hold tally 4.85%, SLVT 6.29%, floorplan (8 checks, 58.44% placed), RTL equivalence (6,556 register pairs against the synthesized and final netlists) and scan shift (chains of 4,430, 1,887 and 194 flops) pass; on run 95 the same checks and clock slew passed; flat timing fails on run 65's top (run 67); the top's checks and those that read both levels need the signed-off top |
 | Hand-off views | written only for the design before commit 863e113 |
 
 ### Placed outlines
