@@ -113,3 +113,19 @@ round's had on one. The two stages were taken out again and the flow is
 that of commit 63a54fe; ``twins.tcl`` stays in the tree, outside the
 build. Not tried: a repair limited to sizing and swaps on the first final
 database, and a slew round whose hold repair reads the routed parasitics.
+
+5 What the misses need
+======================
+
+A static timing session on the final database with the sign-off command's
+SPEF (scratch script, not in the tree) reads the failing input path at
+-79.0 ps at SS and its hold at FF at +188.1 ps with all four of the slew
+round's buffers in it, so the three ahead of the input buffer
+(``hold4328``, ``hold2654``, ``hold4329``, about 38 ps each at SS) are not
+needed for hold. Sizing the input buffer instead reaches -42.7 ps (BUFx4f),
+-31.6 ps (BUFx6f) and -32.8 ps (BUFx8), so sizing alone does not close the
+path. The slow clock pins all hang on ``clknet_leaf_1_clk_core_regs``, the
+near half of the leaf that the round split: a BUFx16f or BUFx24 leaf buffer
+in place of its BUFx12 leaves 11 or 12 pins over 60 ps (worst 68.2 ps), so
+the wire, not the driver, sets the slew, and the leaf needs a further
+split. Neither repair was made in this run.
