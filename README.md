@@ -222,8 +222,9 @@ Open, with what is known of each:
    read pipelines, gated egress clocks and the trunk's pads crowd (798
    cells in one 25 um square of the south strip). The flow now caps the
    strips at 70% of their area during global placement (commit 66bc9f5),
-   which lowers the worst 25 um strip column from 713 to 581 cells. The top
-   of the current RTL on run 95's lane views reached the end of its global
+   which lowers the worst 25 um strip column from 713 to 581 cells. The
+   top's own RTL, unchanged since commit 41b4862, on run 95's lane views
+   (RTL before the current mends) reached the end of its global
    route stage with no overflow at setup -227.3 ps and hold -21.2 ps on its
    estimate (run 96), worst from `u_config.response_count[2]_reg` through
    the drop counter's adder to `u_config.rx_drops`, whose two bytes were
@@ -231,7 +232,8 @@ Open, with what is known of each:
    before the repairs, on another configuration path, so the loss against
    run 93 is not the cap's alone, and its cause was not found. The
    detailed route was not started from it. The lane's outline and pins
-   are unchanged by the current RTL.
+   are unchanged by the current RTL, so run 97's views can stand in for
+   run 95's once the lane is signed off.
 
 The main build's top of run 81 was built from the flow of commit
 8d69361. The flow of commit 68fccc0, with the trunk rule at the minimum
