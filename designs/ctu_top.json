@@ -225,7 +225,7 @@
       "+test=workload,loopback_latency",
       "+test=aligned,startup_load",
       "+test=backpressure",
-      "+test=servo",
+      "+test=servo,stale_period",
       "+test=lane_reset",
       "+test=credits,credit_zero,credit_reads,held_reads",
       "+test=core_reset",

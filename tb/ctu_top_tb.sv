@@ -5360,6 +5360,180 @@ module ctu_top_tb;
   endtask
 
   // ==========================================================================
+  // Test: stale_period
+  // ==========================================================================
+
+  // After a core reset lane 2 ends its first period measure on tx_clk2 edge
+  // PERIOD_MARK_TX, counted from 0 at the first rising edge after the lane's
+  // core reset pin register rises on clk_core edge RESET_PIN_EDGE. The core
+  // side knows P from the third clk_core rising edge after that one, and the
+  // output from tx_clk2 edge PERIOD_TAKEN_TX. A block 0 taken from the FIFO
+  // on that edge still leaves as if P were unknown.
+  localparam int STALE_LANE      = 2;
+  localparam int RESET_PIN_EDGE  = 5;
+  localparam int PERIOD_MARK_TX  = 74;
+  localparam int PERIOD_TAKEN_TX = 77;
+  localparam int STALE_START     = 140;
+  localparam int STALE_SPACING   = 12;
+  localparam int STALE_LOAD      = 8;
+  localparam int STALE_BLOCKS    = 10;
+
+  // T a number of cycles after a load, which starts at phase 0
+  function automatic logic [39:0] tod_from_load(logic [39:0] value, int cycles);
+    for (int c = 0; c < cycles; c++) value = tod_step(value, c % 9);
+    return value;
+  endfunction
+
+  // Core reset of at least 80 ns, released at a falling edge of clk_core
+  // where the lane's reset pin register rises at least 0.25 ns away from a
+  // tx_clk2 edge and edge PERIOD_MARK_TX falls in the middle of a clk_core
+  // cycle. The first clk_core edge after that one samples the end of the
+  // measure for certain, and begins core cycle mark_cycle.
+  task automatic stale_reset(output longint first_edge, output longint mark_cycle);
+    longint period_fs;
+    longint core_fs;
+    longint release_fs;
+    longint pin_fs;
+    longint edges;
+    longint edge_fs;
+    real    place;
+    period_fs = longint'(tx_period[STALE_LANE] * 1.0e6);
+    core_fs = longint'(CORE_PERIOD * 1.0e6);
+    core_reset_assert();
+    #(80.0);
+    forever begin
+      @(negedge clk_core);
+      release_fs = now_fs() + core_fs;
+      pin_fs = release_fs + longint'((real'(RESET_PIN_EDGE) - 0.5) * CORE_PERIOD * 1.0e6);
+      edges = (pin_fs - tx_edge_fs[STALE_LANE][$]) / period_fs + 1;
+      edge_fs = tx_edge_fs[STALE_LANE][$] + edges * period_fs;
+      place = real'(edge_fs + PERIOD_MARK_TX * period_fs - release_fs) / real'(core_fs) + 0.5;
+      if (edge_fs - pin_fs >= 250000 && pin_fs + period_fs - edge_fs >= 250000 &&
+          place - $floor(place) >= 0.3 && place - $floor(place) <= 0.7) break;
+    end
+    first_edge = tx_cycle[STALE_LANE] + edges;
+    mark_cycle = cycle + 1 + longint'($floor(place)) + 1;
+    core_reset_release();
+    wait_link_up();
+    note($sformatf("lane %0d edge %0d of the first measure at %0.2f of a clk_core cycle", STALE_LANE, PERIOD_MARK_TX, place - $floor(place)));
+  endtask
+
+  // Cell V starts the output well before the first measure ends. Cell W is
+  // released so that its beat 0 is on egr_data in the cycle after
+  // mark_cycle, the first whose acceptance sees P known, and cell X
+  // STALE_SPACING cycles later. A load of T between their beats 0 makes X's
+  // step STALE_BLOCKS periods, while X is readable as soon as W has left.
+  // With lead, cell L comes STALE_SPACING cycles ahead of W and keeps W's
+  // block 0 in the FIFO until the output knows P.
+  task automatic stale_cells(input bit lead, input longint mark_cycle,
+                             output longint w_release, output longint x_release, output longint load_cycle);
+    logic [39:0] load_value;
+    logic [39:0] x_due;
+    longint      x_limit;
+    w_release = mark_cycle - 4;
+    x_release = w_release + STALE_SPACING;
+    load_cycle = w_release + STALE_LOAD;
+    load_value = tod_ahead(w_release + 5) + 40'(longint'(real'(STALE_BLOCKS) * tx_period[STALE_LANE] * 16.0))
+                 - tod_from_load(40'd0, int'(x_release + 5 - load_cycle));
+    x_due = tod_from_load(load_value, int'(x_release - load_cycle));
+
+    departures[STALE_LANE].delete();
+    departures_on = 1'b1;
+    far_cell(STALE_LANE, tod_ahead(link_cycle + STALE_START) - servo_ofs[STALE_LANE], cycle);
+    if (lead) far_cell(STALE_LANE, tod_ahead(w_release - STALE_SPACING) - servo_ofs[STALE_LANE], cycle);
+    far_cell(STALE_LANE, tod_ahead(w_release) - servo_ofs[STALE_LANE], cycle);
+    far_cell(STALE_LANE, x_due - servo_ofs[STALE_LANE], cycle);
+
+    // The request is queued between two falling edges, so that the load is
+    // driven at the next one, in cycle load_cycle - 4
+    while (cycle < load_cycle - 5) @(negedge clk_core);
+    #(CORE_PERIOD / 4.0);
+    tod_requests.push_back(load_value);
+
+    x_limit = x_release + 300;
+    while (cycle < x_limit && departures[STALE_LANE].size() < int'(lead) + 3) @(negedge clk_core);
+    departures_on = 1'b0;
+  endtask
+
+  // W must be released in its own cycle and X in its, with the load
+  // between them. W's block 0 leaves by edge PERIOD_TAKEN_TX without lead
+  // and later with it. X's step places its block 0 only behind a block 0
+  // that left when the output knew P, on the first slot n after it with
+  // (n + 1/2) P at or above the step less P/8.
+  task automatic stale_judge(input bit lead, input longint first_edge, input logic [31:0] first,
+                             input longint w_release, input longint x_release, input longint load_cycle);
+    string what;
+    int    w;
+    int    x;
+    real   period;
+    real   step;
+    int    taken_load;
+    int    fillers;
+    int    expected;
+    what = lead ? "W behind a lead cell" : "W ahead of the output's P";
+    w = departure_of(STALE_LANE, first + 1 + int'(lead));
+    x = departure_of(STALE_LANE, first + 2 + int'(lead));
+    if (w < 0 || x < 0) return;
+    period = tx_period[STALE_LANE] * 16.0;
+    step = real'(tod_change(tod_of(x_release + 5), tod_of(w_release + 5)));
+    taken_load = int'(first_edge + PERIOD_TAKEN_TX - 1);
+    fillers = int'(departures[STALE_LANE][x].index - departures[STALE_LANE][w].index) - 7;
+    expected = lead ? step_slot(step - period / 8.0, period) - 7 : 0;
+
+    if (departures[STALE_LANE][w].release_low != w_release || departures[STALE_LANE][w].release_high != w_release)
+      fail($sformatf("%s: lane %0d cell W released in cycles %0d to %0d, not in cycle %0d",
+                     what, STALE_LANE, departures[STALE_LANE][w].release_low, departures[STALE_LANE][w].release_high, w_release));
+    else if (departures[STALE_LANE][x].release_low != x_release || departures[STALE_LANE][x].release_high != x_release)
+      fail($sformatf("%s: lane %0d cell X released in cycles %0d to %0d, not in cycle %0d",
+                     what, STALE_LANE, departures[STALE_LANE][x].release_low, departures[STALE_LANE][x].release_high, x_release));
+    else if (tod_jump_cycle != load_cycle)
+      fail($sformatf("%s: T loaded in cycle %0d, not in cycle %0d", what, tod_jump_cycle, load_cycle));
+    else if (step < (real'(STALE_BLOCKS) - 0.25) * period || step > (real'(STALE_BLOCKS) + 0.25) * period)
+      fail($sformatf("%s: X has a step of %0.0f sixteenths, not %0d periods of %0.2f", what, step, STALE_BLOCKS, period));
+    else if (!lead && departures[STALE_LANE][w].load > taken_load)
+      fail($sformatf("%s: lane %0d block 0 of W left in tx_clk cycle %0d, after the output knew P from cycle %0d",
+                     what, STALE_LANE, departures[STALE_LANE][w].load, taken_load + 1));
+    else if (lead && departures[STALE_LANE][w].load <= taken_load)
+      fail($sformatf("%s: lane %0d block 0 of W left in tx_clk cycle %0d, before the output knew P from cycle %0d",
+                     what, STALE_LANE, departures[STALE_LANE][w].load, taken_load + 1));
+    else if (departures[STALE_LANE][x].arrive_high > departures[STALE_LANE][w].load + 7)
+      fail($sformatf("%s: lane %0d cell X is readable from tx_clk cycle %0d, after its slot behind W",
+                     what, STALE_LANE, departures[STALE_LANE][x].arrive_high));
+    else if (fillers != expected)
+      fail($sformatf("%s: lane %0d block 0 of X left behind %0d gap fillers, expected %0d for a step of %0.0f sixteenths",
+                     what, STALE_LANE, fillers, expected, step));
+    else
+      note($sformatf("%s: lane %0d block 0 of W left in tx_clk cycle %0d after the reset, X behind %0d gap fillers for a step of %0.0f sixteenths",
+                     what, STALE_LANE, departures[STALE_LANE][w].load - first_edge, fillers, step));
+  endtask
+
+  // P kept over a core reset. Lane 2's period register has no reset and
+  // passes each new P to the transmit side by a toggle that a core reset
+  // clears on both sides, so after the reset the output must not take the
+  // P of the run before. The case behind a lead cell comes first and shows
+  // that W is accepted with P known. The second case needs a P measured
+  // before its reset, which the first one leaves.
+  task automatic test_stale_period();
+    longint      first_edge;
+    longint      mark_cycle;
+    longint      w_release;
+    longint      x_release;
+    longint      load_cycle;
+    logic [31:0] first;
+    loopback = 1'b0;
+    for (int pass = 0; pass < 2; pass++) begin
+      stale_reset(first_edge, mark_cycle);
+      first = played[STALE_LANE];
+      stale_cells(pass == 0, mark_cycle, w_release, x_release, load_cycle);
+      stale_judge(pass == 0, first_edge, first, w_release, x_release, load_cycle);
+    end
+    drain(1000.0);
+    outputs_hold();
+    lane_counters_expect(STALE_LANE);
+    outputs_run();
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -5382,7 +5556,8 @@ module ctu_top_tb;
       case (tests[i])
         "workload", "aligned", "backpressure", "servo", "lane_reset", "credits", "core_reset",
         "tod_load", "errors", "lost_cell", "reset_all", "playout": watchdog_ns += 60000.0;
-        "credit_zero", "credit_reads", "held_reads", "rx_reset_latency", "rx_resets", "start_levels", "due_pairs": watchdog_ns += 20000.0;
+        "credit_zero", "credit_reads", "held_reads", "rx_reset_latency", "rx_resets", "start_levels", "due_pairs",
+        "stale_period": watchdog_ns += 20000.0;
         "loopback_latency": watchdog_ns += 30000.0;
         "startup_load":     watchdog_ns += 60000.0;
         default: begin
@@ -5416,6 +5591,7 @@ module ctu_top_tb;
         "due_pairs":        test_due_pairs();
         "loopback_latency": test_loopback_latency();
         "startup_load":     test_startup_load();
+        "stale_period":     test_stale_period();
         default: ;
       endcase
     end

@@ -126,8 +126,8 @@ Closed:
   and the period of before a transmit reset); the top bench passes its
   twelve runs, with the new `loopback_latency` and `startup_load`, and
   each new test fails on the RTL of commit ac37592. Lane mutants 29 of 30
-  and 20 of 20 caught (survivor 15 proved), top mutants 29 of 30 and 19
-  of 20 (one survivor without a test, in the table below), lane coverage
+  and 20 of 20 caught (survivor 15 proved), top mutants 29 of 30 and 20
+  of 20 (survivor 17 proved), lane coverage
   649 of 649 lines and 286 of 287 branches, formal proofs 11 of 11 as
   expected. CI
   passed 13 of 13 on commit e0aa45e (RTL before these mends) and has not
@@ -260,8 +260,8 @@ simulation passes on both levels.
 | Item | State |
 |---|---|
 | RTL, both levels | complete; changed after the freeze at bd25d73 in 863e113 and c1be0b3, each naming its report |
-| Benches (`signoff --only lock,design,bench`) | lane 11 of 11 runs, top 12 of 12 runs (by hand on the current RTL); `tb/run_bench.sh` with its probes passes the lane; for the top its twelve runs pass, and it fails its 40 s budget at 64.4 s (known weaknesses) |
-| Mutants | lane 29 of 30 and 20 of 20 (by hand on the current RTL); survivor 15 (`continue_cell`) is proved to change no output (`tests/formal/unpack_continue_mutant`). Top 29 of 30 and 19 of 20 (by hand on the current RTL); survivor 17 (lane 1's odd macro write enable at 1) is covered by the proof `playout_odd_write_mutant`; control survivor 107 (lane 2's `renewed` toggle in `lane_tx_period` inverted, which after a core reset hands the transmit side the period measured before it) has no test yet |
+| Benches (`signoff --only lock,design,bench`) | lane 11 of 11 runs, top 12 of 12 runs (by hand on the current RTL); `tb/run_bench.sh` with its probes passes the lane; for the top its twelve runs pass, and it fails its 40 s budget at 47.6 to 64.4 s, by the machine's load (known weaknesses) |
+| Mutants | lane 29 of 30 and 20 of 20 (by hand on the current RTL); survivor 15 (`continue_cell`) is proved to change no output (`tests/formal/unpack_continue_mutant`). Top 29 of 30 and 20 of 20 (by hand on the current RTL with the top bench's `stale_period`, which catches control mutant 107, lane 2's `renewed` toggle in `lane_tx_period` inverted, which after a core reset hands the transmit side the period measured before it); survivor 17 (lane 1's odd macro write enable at 1) is covered by the proof `playout_odd_write_mutant` |
 | Coverage | lane 100% of lines (649) and 286 of 287 branches, the `else` of a period measure of 8 ns or more in `lane_tx_period` not reached (by hand on the current RTL); top 99.75% of lines and 484 of 486 branches, misses in `top_config` (its state default and the drop counter's top bit) (CI on commit e0aa45e) |
 | Murphi models (`make model`) | 6 of 6 expected outcomes |
 | Lane, current design | run 97 routed with no marker; the sign-off command read 22 items passed, setup -85.5 ps on one input path and clock-pin slew 71.8 ps at TT (not signed off); a second slew round and ECO made it worse and were taken out of the flow. Last signed off: run 95 (RTL of commit 41b4862), 27 items |
@@ -329,11 +329,13 @@ simulation passes on both levels.
   against that margin on its estimate, and the extracted route held +5.3
   ps.
 - `tb/run_bench.sh top` passes all twelve runs with the release probe,
-  but their times add up to 64.4 s against the script's budget of 40 s,
+  but their times add up to 47.6 to 64.4 s, by the machine's load, against
+  the script's budget of 40 s,
   so the script fails on time; the sign-off bench, which leaves the probe
   out, passes. The probe takes each cell's release step (`cell_info`) from
   `lane_tx_unpack` as given.
-- The lane bench's `stale_period` places a cell in the one core cycle in
+- The lane bench's `stale_period`, and the top bench's test of the same
+  name for a core reset on lane 2, place a cell in the one core cycle in
   which the lane's core side knows the new `tx_clk` period and its output
   does not yet, which rests on the lane's own crossing timing (first
   measure ending on `tx_clk` edge 74 after a transmit reset, the output
