@@ -63,7 +63,7 @@ estimates.
 
 The design is **not signed off**. In the current RTL (the logic of commit
 63a54fe, whose comments commit 194e043 corrects, with its benches from
-commits fe6c086 to 7efb002) the transmit output of each
+commits fe6c086 to 3414ce5) the transmit output of each
 lane places a cell's block 0 by its release step, the time of day between
 successive accepted cells less seven `tx_clk` periods for each cell dropped
 at the full FIFO, against a reference that follows the mean of the
@@ -124,16 +124,15 @@ Closed:
   of three core cycles, losses among them, client rate changes, the period
   after resets, loads of the time of day between cells, the long-step lag
   and the period of before a transmit reset); the top bench passes its
-  twelve runs, with the new `loopback_latency` and `startup_load`, and
-  each new test fails on the RTL of commit ac37592. Lane mutants 29 of 30
+  twelve runs, with the new `loopback_latency`, `startup_load` and
+  `stale_period`, and each new test fails on the RTL of commit ac37592 or
+  on the mutant it was written for. Lane mutants 29 of 30
   and 20 of 20 caught (survivor 15 proved), top mutants 29 of 30 and 20
   of 20 (survivor 17 proved), lane coverage
   649 of 649 lines and 286 of 287 branches, formal proofs 11 of 11 as
-  expected. CI
-  passed 13 of 13 on commit e0aa45e (RTL before these mends) and has not
-  run on the current RTL.
-  Mutant survivors without a test or proof are listed in the table below.
-- The top bench's `test=tod_load` failure on the current RTL was the
+  expected. CI passed 13 of 13 on commit e0aa45e (RTL before these mends);
+  its run on the current RTL is given under Use.
+- The top bench's `test=tod_load` failure on the RTL of commit 41b4862 was the
   bench's: its latest-release model counted a cell from a release older
   than the credit that had already shown the cell before it released, and
   so put that cell's arrival about 5 ns early. A trace of lane 6's
@@ -259,7 +258,7 @@ simulation passes on both levels.
 
 | Item | State |
 |---|---|
-| RTL, both levels | complete; changed after the freeze at bd25d73 in 863e113 and c1be0b3, each naming its report |
+| RTL, both levels | complete; changed after the freeze at bd25d73 for reports of the first full pass (863e113, c1be0b3) and for defects, last in commit 63a54fe, each commit naming its report |
 | Benches (`signoff --only lock,design,bench`) | lane 11 of 11 runs, top 12 of 12 runs (by hand on the current RTL); `tb/run_bench.sh` with its probes passes the lane; for the top its twelve runs pass, and it fails its 40 s budget at 47.6 to 64.4 s, by the machine's load (known weaknesses) |
 | Mutants | lane 29 of 30 and 20 of 20 (by hand on the current RTL); survivor 15 (`continue_cell`) is proved to change no output (`tests/formal/unpack_continue_mutant`). Top 29 of 30 and 20 of 20 (by hand on the current RTL with the top bench's `stale_period`, which catches control mutant 107, lane 2's `renewed` toggle in `lane_tx_period` inverted, which after a core reset hands the transmit side the period measured before it); survivor 17 (lane 1's odd macro write enable at 1) is covered by the proof `playout_odd_write_mutant` |
 | Coverage | lane 100% of lines (649) and 286 of 287 branches, the `else` of a period measure of 8 ns or more in `lane_tx_period` not reached (by hand on the current RTL); top 99.75% of lines and 484 of 486 branches, misses in `top_config` (its state default and the drop counter's top bit) (CI on commit e0aa45e) |
@@ -460,9 +459,13 @@ tally's hand-made case, every formal proof against its expected outcome,
 the floorplan and scan check, and the lane bench with its probes. The
 tree of commit e0aa45e passed 13 of 13 steps in a fresh clone with an
 empty home folder, in 81 minutes on this machine with nothing else
-running (94db465: 74 minutes while a top flow shared it). The top's
-mutant check (30 min) and coverage (27 min) take most of that, so CI
-misses its aim of 20 minutes.
+running (94db465: 74 minutes while a top flow shared it). On the current
+RTL (commit e686b7f, in a fresh clone with an empty home folder) the
+first seven steps passed (lane and top function, model self-test, hold
+tally case, formal, lane probes, lane coverage) before the session ended
+its record of that run; the rest had not finished.
+The top's mutant check (30 to 33 min) and coverage (27 to 34 min) take
+most of that, so CI misses its aim of 20 minutes.
 `make` rebuilds every result from the
 committed files, `make lane-final top-final` builds both levels to GDS, and
 `make signoff` runs the sign-off command and the own checks after them.
