@@ -130,8 +130,8 @@ Closed:
   and 20 of 20 caught (survivor 15 proved), top mutants 29 of 30 and 20
   of 20 (survivor 17 proved), lane coverage
   649 of 649 lines and 286 of 287 branches, formal proofs 11 of 11 as
-  expected. CI passed 13 of 13 on commit e0aa45e (RTL before these mends);
-  its run on the current RTL is given under Use.
+  expected. CI passed 13 of 13 on commit e0aa45e (RTL before these mends)
+  and on commit e686b7f (current RTL), in 85 minutes.
 - The top bench's `test=tod_load` failure on the RTL of commit 41b4862 was the
   bench's: its latest-release model counted a cell from a release older
   than the credit that had already shown the cell before it released, and
@@ -460,10 +460,9 @@ the floorplan and scan check, and the lane bench with its probes. The
 tree of commit e0aa45e passed 13 of 13 steps in a fresh clone with an
 empty home folder, in 81 minutes on this machine with nothing else
 running (94db465: 74 minutes while a top flow shared it). On the current
-RTL (commit e686b7f, in a fresh clone with an empty home folder) the
-first seven steps passed (lane and top function, model self-test, hold
-tally case, formal, lane probes, lane coverage) before the session ended
-its record of that run; the rest had not finished.
+RTL (commit e686b7f, in a fresh clone with an empty home folder) CI
+passed 13 of 13 steps in 85 minutes, while no flow ran beside it; the
+bench commits after it (top `stale_period`) were run by hand.
 The top's mutant check (30 to 33 min) and coverage (27 to 34 min) take
 most of that, so CI misses its aim of 20 minutes.
 `make` rebuilds every result from the
