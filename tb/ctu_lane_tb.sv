@@ -3986,12 +3986,12 @@ module ctu_lane_tb;
         if (first_off < 0) first_off = i;
       end
     end
-    note($sformatf("%s: the lead leaves %0.3f to %0.3f ns after release, later cells %0.3f to %0.3f ns; every 40th cell:%s ns",
+    note($sformatf("%s: the opening run leaves %0.3f to %0.3f ns after release, later cells %0.3f to %0.3f ns; every 40th cell:%s ns",
                    what, real'(walk_low) / 1000.0, real'(walk_high) / 1000.0, real'(later_low) / 1000.0, real'(later_high) / 1000.0, samples));
 
     if (dropped > 0) fail($sformatf("%s: %0d of %0d released cells did not leave whole", what, dropped, watch_cells.size()));
     if (off > 0)
-      fail($sformatf("%s: %0d of %0d cells after the lead left %0.3f to %0.3f ns after release, against %0.3f to %0.3f ns with %0.3f ns either side; the first, slot %0d, block 0 at %0.3f ns",
+      fail($sformatf("%s: %0d of %0d cells after the opening run left %0.3f to %0.3f ns after release, against %0.3f to %0.3f ns with %0.3f ns either side; the first, slot %0d, block 0 at %0.3f ns",
                      what, off, watch_cells.size() - WALK_LEAD, real'(later_low) / 1000.0, real'(later_high) / 1000.0,
                      real'(walk_low) / 1000.0, real'(walk_high) / 1000.0, real'(margin + WALK_SLACK_PS) / 1000.0,
                      walk_slot[first_off], real'(block_latency(first_off, 0)) / 1000.0));
@@ -4000,7 +4000,7 @@ module ctu_lane_tb;
                      what, wrong, walk_slot[first_wrong], watch_cells[first_wrong].fillers, watch_cells[first_wrong].inner, walk_lost[first_wrong]));
   endfunction
 
-  // Between pauses the latency keeps the spread of the lead, so the output
+  // Between pauses the latency keeps the spread of the opening run, so the output
   // does not walk, and the deviation after each pause is its own
   function automatic void walk_stretches(string what);
     longint low [5];
@@ -4030,10 +4030,10 @@ module ctu_lane_tb;
       end
       deviations = $sformatf("%s %0.3f", deviations, real'(low[s] - walk_low) / 1000.0);
       if (high[s] - low[s] > walk_high - walk_low + WALK_SLACK_PS)
-        fail($sformatf("%s: after pause %0d the latency spreads over %0.3f ns, the lead's over %0.3f ns",
+        fail($sformatf("%s: after pause %0d the latency spreads over %0.3f ns, the opening run's over %0.3f ns",
                        what, s, real'(high[s] - low[s]) / 1000.0, real'(walk_high - walk_low) / 1000.0));
     end
-    note($sformatf("%s: lowest latency of the lead and after each pause, less the lead's:%s ns", what, deviations));
+    note($sformatf("%s: lowest latency of the opening run and after each pause, less the opening run's:%s ns", what, deviations));
   endfunction
 
   // Losses: exact, as for cells on time
@@ -4058,7 +4058,7 @@ module ctu_lane_tb;
     drop_counts_expect(what, 0);
   endtask
 
-  // Pauses against the lane's hold: within a block of the lead's latencies
+  // Pauses against the lane's hold: within a block of the opening run's latencies
   // after every pause, one filler more or less at each
   task automatic test_pause_bound();
     string what;
